@@ -53,8 +53,10 @@ module dm_engine (
   logic        final_step;
   logic        load;
   logic        window_ready;
-  logic [7:0]  window;
-  logic [9:0]  head;
+  // The padded payload bits keep their nets, so that a change of their
+  // polarity can be made on those nets in the routed layout.
+  (* keep *) logic [7:0]  window;
+  (* keep *) logic [9:0]  head;
   logic        head_ready;
 
   // Loop state
@@ -374,10 +376,11 @@ module dm_engine (
     end
   end
 
+  // The level loads every cycle, valid or not, so that its register's D pin
+  // carries chosen_level alone and a change of the level mapping can be made
+  // at that pin in the routed layout.
   always_ff @(posedge clk) begin
-    if (step) begin
-      amp_level <= chosen_level;
-    end
+    amp_level <= chosen_level;
   end
 
 endmodule

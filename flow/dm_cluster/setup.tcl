@@ -38,5 +38,9 @@ set setup_margin      0
 set hold_margin       15
 set slvt_cap          25
 
+# ECO
+# Revision B inverts these nets in the routed layout.
+set eco_hold_nets     [list {*u_engine.window\[*\]} {*u_engine.head\[*\]}]
+
 # Reports
 set loop_registers    {*u_engine.range_width* *u_engine.code*}
