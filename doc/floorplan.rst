@@ -20,7 +20,7 @@ floorplan. The core is near square, and a margin of 1.08 um (four rows) lies
 between core and die on every side.
 
 The cluster's die width plus an 11 um channel is held to a whole number of
-10.8 um steps, the pitch of the top's M7 straps (section 7). Its height takes up
+10.8 um steps, two pitches of the top's M7 straps (section 7). Its height takes up
 the difference, which keeps the utilization and leaves the aspect at 1.11.
 
 The following table gives the derivation.
@@ -133,8 +133,8 @@ their south edges on one line so that all their pins face the strip. The row
 starts 5.184 um from the west edge and ends at least 5 um from the east edge,
 and its tallest partition ends at least 5 um from the north edge.
 
-The clusters repeat every 97.2 um, nine M7 pitches, so every partition sees the
-M7 straps at the same places. With a cluster 86.184 um wide the channels are
+The clusters repeat every 97.2 um, eighteen M7 pitches, so every partition
+sees the M7 straps at the same places. With a cluster 86.184 um wide the channels are
 11.016 um, within the specification's 12 um.
 
 Rows exist only in the south strip. The channels between partitions, the
@@ -243,8 +243,9 @@ set_driving_cell.
 
 Each partition has followpins on M1 and M2 and straps on M5 and M6, and its M6
 straps are its supply pins. The memories join the grid through their M4 supply
-pins, which the M5 straps cross. In the hub, each memory has M5 straps of its
-own at half the core pitch in place of the core straps over it (section 7.1).
+pins, which the M5 straps cross. Each memory has M5 straps of its own in place
+of the core straps over it, at 2.7 um in the hub (section 7.1) and 0.96 um in
+the cluster (section 7.2).
 The top's strip has the same grid, whose M5 and M6 straps stop at the strip. M7
 straps run north to south over the whole core and land on the partitions' M6
 pins, and an M8 and M9 mesh covers the die.
@@ -259,14 +260,15 @@ both      M1, M2     H       0.018         0.54         followpins
 both      M5         V       0.120         5.4          0.072
 both      M6         H       0.288         5.4          0.096
 dm_hub    M5 memory  V       0.120         2.7          0.072, 1.35 from the memory's edge
-rowan_dm  M7         V       0.544         10.8         0.096, M6 to M7 cuts at 0.078
+dm_clust  M5 memory  V       0.120         0.96         0.072, 0.48 from the memory's edge
+rowan_dm  M7         V       0.544         5.4          0.096, M6 to M7 cuts at 0.078
 rowan_dm  M8         H       1.6           21.6         1.0
 rowan_dm  M9         V       1.6           21.6         1.0, M8 to M9 cuts at 0.114
 ========  =========  ======  ============  ===========  ===============================
 
 The M7 straps land on every partition at the same x positions, taken from the
-partition's own origin: VSS strap centres at 2.70 + 10.8 k um and VDD strap
-centres at 3.34 + 10.8 k um, for k = 0, 1, 2 and on. A partition's own IR run
+partition's own origin: VSS strap centres at 2.70 + 5.4 k um and VDD strap
+centres at 3.34 + 5.4 k um, for k = 0, 1, 2 and on. A partition's own IR run
 is fed only at these points on its M6 straps, so that the drop along those
 straps is counted in its 1%. The bank takes its supply on its M9 straps.
 
@@ -301,6 +303,35 @@ VSS         13.0 mV, 1.86%  6.77 mV, 0.97%
 
 The margin is 3%. A pair moved to 0.4 um from the west column's VDD landing
 lowered VDD to 0.89% but raised VSS to 1.00%, so it was not kept.
+
+7.2 Cluster memory straps and M7 pitch
+--------------------------------------
+
+The cluster's payload buffers stand flush with the west and east core edges,
+and the east ones lay 2 to 7 um from the nearest M7 landing at the first pitch
+of 10.8 um. Each of their M6 straps then carried about 2.8 mA over 1.6 um of
+M6 at 1.32 ohm/um (0.288 um wide), which was about half of the drop. The
+other half arose in the memories' M4 supply pins between the M5 straps, where
+the current of a whole memory spreads sideways.
+
+Two changes follow from this. The top's M7 pitch is 5.4 um, so that every
+memory has a landing within 2.7 um, and each memory of the cluster has its own
+M5 pairs every 0.96 um (20 M5 tracks). M7 over the partitions carries no
+signal but the few vertical links, so the finer pitch costs no routing.
+
+The table gives the cluster's worst static drop with the sign-off's feed
+points after each step, against the 1% limit. Each run loads every memory with
+2.55 mW (section 7.1 gives the reason).
+
+===========================  ==========  ================  ==================
+Run and change               Rail        Drop              Worst instance
+===========================  ==========  ================  ==================
+R06, core straps, M7 10.8    VDD         2.39%, 16.7 mV    east payload buffer
+R11, memory M5 1.35, M7 10.8 VSS         1.83%, 12.8 mV    east payload buffer
+R12, memory M5 1.35, M7 5.4  VDD         1.02%, 7.1 mV     composition table
+R13, memory M5 0.96, M7 5.4  VDD         0.86%, 5.99 mV    composition table
+R13, memory M5 0.96, M7 5.4  VSS         0.59%, 4.12 mV    composition table
+===========================  ==========  ================  ==================
 
 8 Clock structure
 =================

@@ -13,7 +13,7 @@ partition's share.
 import re
 import sys
 
-M7_PITCH = 10.8
+M7_PITCH = 5.4
 M7_OFFSET = {"VSS": 2.70, "VDD": 3.34}
 
 

@@ -16,7 +16,7 @@ proc snap {value grid} {
 # M7 straps
 # The straps fall every m7_pitch at the same place in every partition, so one
 # set of landing points on the M6 supply pins serves each partition's own IR run.
-set m7_pitch   10.8
+set m7_pitch   5.4
 set m7_landing 2.7
 
 # Outline
