@@ -82,3 +82,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload,seed=1"
+
+# The hub's own bench, which sees the cluster links
+[[extra_bench]]
+top      = "dm_hub_bench_tb"
+files    = ["rtl/models/fakeregfile_128x64.sv", "tests/hub/dm_hub_bench_tb.sv"]
+plusargs = ["+test=edges +seed=1", "+test=credits +seed=2", "+test=late +seed=3", "+test=reset +seed=4",
+            "+test=random +seed=5", "+test=credits +seed=6", "+test=late +seed=7"]
