@@ -343,3 +343,46 @@ level-to-position mapping, a two-bit complement on the amplitude, and
 inverters at the bit FIFO's output after the padding. It needs the interval to
 start at exactly 1024 in an 11-bit register. The RTL patch keeps every
 register's name, so that the routed ECO can be proved against it.
+
+7.1 RTL patch
+-------------
+
+The patch (eco/revision_b.patch) changes four lines of the engine. The
+following table lists them.
+
+=========================  ==========================================  ===========================================
+File                       Base                                        Revision B
+=========================  ==========================================  ===========================================
+dm_engine.sv, level_map    table_counts[p] = comp_counts field p       table_counts[p] = comp_counts field 3 - p
+dm_engine.sv, level_map    chosen_level = chosen_position              chosen_level = ~chosen_position
+dm_engine_bit_fifo.sv      window bit = payload bit and in-frame       window bit = not (payload bit and in-frame)
+dm_engine_bit_fifo.sv      head bit = payload bit and in-frame         head bit = not (payload bit and in-frame)
+=========================  ==========================================  ===========================================
+
+make applies the patch to a copy of the RTL (build/revb/rtl), so the frozen
+RTL and the base layout are rebuilt unchanged. The testbench runs revision B
+against the model's own revision B when it is compiled with DM_REVISION_B.
+
+7.2 Layout ECO
+--------------
+
+The base RTL is written so that each edit lands on a named object of the
+routed cluster:
+
+- The window and head nets carry a keep attribute, so synthesis keeps their
+  names, and the layout flow holds them as dont_touch, so that repair neither
+  buffers them nor folds their drivers into their loads. The ECO puts one
+  inverter on each of these 18 nets of an engine.
+- amp_level loads chosen_level every cycle, valid or not. The register's D pin
+  then carries chosen_level alone, and the ECO puts one inverter in front of
+  each of its two D pins.
+- The composition table's read data reaches each engine's count registers
+  through buffers and one select gate. The ECO moves each engine's loads of field p to the
+  buffer net that already brings field 3 - p into that engine. A load is known
+  by the registers it feeds, because flat synthesis numbers its gates.
+
+This gives 80 added inverters in a cluster (20 per engine), no moved cell and
+no new register, so the clock tree and scan chains are untouched. Placement
+legalizes only the new cells while every base cell is locked, and only the
+nets whose pins changed are routed again. The cluster's instance count bounds
+the change at 2% (about 640 cells).

@@ -1,9 +1,45 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : dm_cluster revision-B ECO settings
+# eco.tcl : dm_cluster revision-B edits
 # ----------------------------------------------------------------------------
 
-# Revision B changes the engine loop only. The patch works on the routed
-# database and may add or move at most 2% of the cluster's instances.
-set eco_base_stage    5_route
-set eco_scope         {*u_engine.*}
+# Revision B is the base loop with the levels in reverse order and the code
+# point mirrored. Each engine gets three edits, all outside the loop's own
+# cells: its table counts swap fields, its padded payload bits are inverted,
+# and its level register loads the complement.
+set eco_inverter      INVx2_ASAP7_75t_L
 set eco_change_limit  0.02
+set eco_engines       {0 1 2 3}
+
+foreach engine $eco_engines {
+  set prefix "g_engine\[$engine\].u_engine"
+  set scope  [string map {[ \\[ ] \\]} "g_engine\[$engine\].*"]
+
+  # Count order
+  # Field p of the table word feeds position 3 - p. Each load moves to the
+  # buffer net that already brings the other field into this engine.
+  set moves {}
+  for {set position 0} {$position < 4} {incr position} {
+    for {set bit 0} {$bit < 7} {incr bit} {
+      set from [expr {7 * $position + $bit}]
+      set to   [expr {7 * (3 - $position) + $bit}]
+      lappend moves [list "rd_out\[$from\]" "rd_out\[$to\]"]
+    }
+  }
+  eco_swap_sources u_comp_table.u_ram.u_macro $moves $scope
+
+  # Payload polarity
+  # The bit FIFO's padded outputs feed both the first code point and the
+  # shift-in, so one inverter a bit covers both.
+  for {set bit 0} {$bit < 8} {incr bit} {
+    eco_invert_net "$prefix.window\[$bit\]" eco_engine${engine}_window$bit $eco_inverter
+  }
+  for {set bit 0} {$bit < 10} {incr bit} {
+    eco_invert_net "$prefix.head\[$bit\]" eco_engine${engine}_head$bit $eco_inverter
+  }
+
+  # Level complement
+  for {set bit 0} {$bit < 2} {incr bit} {
+    set register [eco_find_inst [format {^g_engine\[%d\]\.u_engine\.amp_level\[%d\]} $engine $bit]]
+    eco_invert_pin $register D eco_engine${engine}_level$bit $eco_inverter
+  }
+}
