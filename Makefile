@@ -17,6 +17,8 @@ LEVELS := dm_cluster dm_hub rowan_dm
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : views of the bank for chip integration
+# ----------------------------------------------------------------------------
+
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_REVISIONS := base revb
+HANDOFF_SCRIPTS   := flow/lib/run_handoff.tcl flow/lib/common.tcl
+HANDOFF_MODEL_SDC := $(HANDOFF)/rowan_dm.model.sdc
+
+# ----------------------------------------------------------------------------
+# Sources of each revision
+# ----------------------------------------------------------------------------
+
+# Revision B changes only the cluster. The top's database and the hub are
+# the base ones, and the top's GDS is merged anew with the revised cluster.
+HANDOFF_GDS_base            := $(BUILD)/rowan_dm/6_final.gds
+HANDOFF_GDS_revb            := $(BUILD)/revb/rowan_dm/6_final.gds
+
+HANDOFF_DIR_base_dm_cluster := $(BUILD)/dm_cluster
+HANDOFF_DIR_base_dm_hub     := $(BUILD)/dm_hub
+HANDOFF_DIR_base_rowan_dm   := $(BUILD)/rowan_dm
+HANDOFF_DIR_revb_dm_cluster := $(BUILD)/revb/dm_cluster
+HANDOFF_DIR_revb_dm_hub     := $(BUILD)/dm_hub
+HANDOFF_DIR_revb_rowan_dm   := $(BUILD)/rowan_dm
+
+# Partition views of a revision, as block_views of the top's setup lists them
+handoff_views     = $(foreach block,$(PARTITIONS),$(block) $(HANDOFF_DIR_$(1)_$(block))/views)
+handoff_lefs      = $(foreach block,$(PARTITIONS),$(HANDOFF_DIR_$(1)_$(block))/views/$(block).lef)
+handoff_libraries = $(foreach block,$(PARTITIONS),$(HANDOFF_DIR_$(1)_$(block))/views/$(block)_$(2).lib)
+
+HANDOFF_FILES := rowan_dm.gds rowan_dm.lef $(foreach corner,$(CORNERS),rowan_dm_$(corner).lib) \
+                 $(foreach level,$(LAYOUT_LEVELS),$(level).v $(level).spef) \
+                 rowan_dm.func.sdc rowan_dm.shift.sdc
+
+# One view in one session: revision, log name, then the session's settings.
+define run_handoff
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	@echo "handoff: $(1) $(2)"
+	@if $(3) FLOW_HOME=$(FLOW_HOME) OUTPUT=$$@ \
+	    $$(PNR) $$(PNR_FLAGS) flow/lib/run_handoff.tcl > $(HANDOFF)/$(1)/logs/$(2).log 2>&1; \
+	then status=0; else status=$$$$?; fi; \
+	if [ $$$$status -ne 0 ]; then tail -30 $(HANDOFF)/$(1)/logs/$(2).log; exit $$$$status; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Constraints of the timing models
+# ----------------------------------------------------------------------------
+
+# As for the partitions, the driving cell is left out, because the model
+# would count it into every input arc.
+$(HANDOFF_MODEL_SDC): $(SDC_rowan_dm)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# ----------------------------------------------------------------------------
+# Views of one revision
+# ----------------------------------------------------------------------------
+
+define handoff_rules
+$(HANDOFF)/$(1)/rowan_dm.gds: $(HANDOFF_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/rowan_dm.lef: $(HANDOFF_DIR_$(1)_rowan_dm)/5_route.odb $(call handoff_lefs,$(1)) \
+    $(HANDOFF_SCRIPTS) flow/rowan_dm/setup.tcl
+$(call run_handoff,$(1),lef,VIEW=lef LEVEL=rowan_dm BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) \
+    PARTITION_VIEWS='$(call handoff_views,$(1))')
+
+$(foreach corner,$(CORNERS),
+$(HANDOFF)/$(1)/rowan_dm_$(corner).lib: $(HANDOFF_DIR_$(1)_rowan_dm)/5_route.odb $(HANDOFF_MODEL_SDC) \
+    $(call handoff_lefs,$(1)) $(call handoff_libraries,$(1),$(corner)) $(HANDOFF_SCRIPTS) \
+    flow/rowan_dm/setup.tcl $(SIGNOFF_HOME)/sdc.tcl
+$(call run_handoff,$(1),liberty_$(corner),VIEW=liberty CORNER=$(corner) SDC=$(HANDOFF_MODEL_SDC) LEVEL=rowan_dm \
+    BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) PARTITION_VIEWS='$(call handoff_views,$(1))')
+)
+
+$(foreach level,$(LAYOUT_LEVELS),
+$(HANDOFF)/$(1)/$(level).v: $(HANDOFF_DIR_$(1)_$(level))/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(level).spef: $(HANDOFF_DIR_$(1)_$(level))/6_final.odb $(HANDOFF_SCRIPTS) flow/$(level)/setup.tcl \
+    $(if $(filter rowan_dm,$(level)),$(call handoff_lefs,$(1)))
+$(call run_handoff,$(1),spef_$(level),VIEW=spef LEVEL=$(level) BUILD_DIR=$(HANDOFF_DIR_$(1)_$(level)) \
+    PARTITION_VIEWS='$(if $(filter rowan_dm,$(level)),$(call handoff_views,$(1)))')
+)
+
+$(HANDOFF)/$(1)/rowan_dm.%.sdc: constraints/rowan_dm.%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Rewritten only when a size, a sum or the commit has changed
+$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
+	@$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES))
+
+handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
+.PHONY: handoff-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+.PHONY: handoff
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
