@@ -134,13 +134,14 @@ starts 5.184 um from the west edge and ends at least 5 um from the east edge,
 and its tallest partition ends at least 5 um from the north edge.
 
 The clusters repeat every 97.2 um, eighteen M7 pitches, so every partition
-sees the M7 straps at the same places. With a cluster 86.184 um wide the channels are
-11.016 um, within the specification's 12 um.
+sees the M7 straps at the same places. With a cluster 86.184 um wide the
+channels are 11.016 um, within the specification's 12 um.
 
-Rows exist only in the south strip. The channels between partitions, the
-channel of 10 um between the row and the strip, and the edge margins hold no
-cells. The strip holds the top's own logic, the link stages and their
-repeaters, and the clock trunk.
+Rows exist in the south strip and, for the fec and syn port buffers, in the
+margin above the hub (26 port rows from the hub's west edge to the core's east
+edge). The channels between partitions, the channel of 10 um between the row
+and the strip, and the other edge margins hold no cells. The strip holds the
+top's own logic, the link stages and their repeaters, and the clock trunk.
 
 The table gives the derivation.
 
@@ -150,6 +151,7 @@ Quantity                            Value
 Row width                           4 x 97.2 + 90.882 = 479.682 um
 Die width                           5.184 + 479.682 + 5 = 489.888 um
 Die height                          489.888 / 3 = 163.35 um (on the row grid)
+Die area                            489.888 x 163.35 = 80,023 um2
 Partition south edges               y = 62.640 um
 Strip                               y = 1.08 to 52.38 um, 51.30 um high
 Partition origins (x, um)           5.184, 102.384, 199.584, 296.784, 393.984
@@ -183,10 +185,18 @@ detailed router runs on 8 threads, and the database and DEF are written before
 extraction, which drops the router's patches.
 
 Sign-off wants a buffer between every switching port and the logic, so the
-clock stage puts one on each port of every level, clocks and scan_en aside. The
-top has rows only in the strip, so the buffers of its fec and syn ports stand
-there, and each of those nets runs over the hub on M7 to the strip and back
-instead of crossing the edge margin on one straight wire.
+clock stage puts one on each port of every level, clocks aside. The buffers of
+the top's fec and syn ports stand in the port rows above the hub (section 5),
+so the fec nets cross the north margin on short straight wires. With the
+buffers in the strip, as at first, those 260 nets ran over the hub on M7 to
+the strip and back, and at the finer M7 pitch one of them was left shorted by
+the router (R15).
+
+The scan enable is held constant in both modes, and repair skips the slew of
+constant nets. Later repairs also shrank its tree's cells to size 1, which
+left 15 pins at 342 ps against the 320 ps limit (R14). The placement and clock
+stages therefore raise every buffer and inverter of the scan enable's tree to
+at least size 4 and hold them as dont_touch.
 
 The memories' M4 supply stripes end 24 nm behind their signal pins. A pin
 reached by a via from M5 then breaks the spacing to a stripe, while one reached

@@ -68,7 +68,7 @@ build/$(1)/place.png: build/$(1)/3_place.odb
 	$$(IMAGER) $$(PNR_FLAGS) flow/lib/run_image.tcl > build/$(1)/logs/place_image.log 2>&1 \
 	|| (tail -20 build/$(1)/logs/place_image.log; exit 1)
 
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb $$(SHIFT_SDC_$(1)) $(STAGE_LIBRARY) flow/lib/run_cts.tcl flow/lib/clock_tree.tcl \
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb $$(SHIFT_SDC_$(1)) $(STAGE_LIBRARY) flow/lib/run_cts.tcl flow/lib/clock_tree.tcl flow/lib/scan.tcl \
     flow/$(1)/clock.tcl $(if $(filter rowan_dm,$(1)),flow/lib/trunk.tcl)
 $(call run_stage,$(1),flow/lib/run_cts.tcl,4_cts,,$$(SDC_$(1)))
 

@@ -31,6 +31,9 @@ set scan_limit        400
 
 # Placement
 set place_density     0.70
+# The scan enable's tree gained up to 7% of slew from routing (R14), so
+# repair aims 20% under the limit.
+set slew_margin       20
 set repair_dont_use   {*_SL}
 
 # Clock tree stage

@@ -28,6 +28,7 @@ set scan_limit        400
 
 # Placement
 set place_density     0.70
+set slew_margin       0
 set repair_dont_use   {*_SL}
 
 # Clock tree stage

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/lib/stages.tcl
 source $flow_dir/lib/clock_tree.tcl
+source $flow_dir/lib/scan.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 set_stage_threads
@@ -14,9 +15,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Port buffers
-# Sign-off wants a buffer between every switching port and the logic. Ports
-# under case analysis (scan_en) and clock inputs are left out.
+# Sign-off wants a buffer between every switching port and the logic. Clock
+# inputs are left out. The scan enable's new port buffer joins its tree's
+# sizing.
 buffer_ports -inputs -outputs
+strengthen_enable_tree $scan_enable
 detailed_placement
 
 # Tree
@@ -42,7 +45,7 @@ read_constraints 1
 propagate_clocks
 
 # Repair and legalize
-repair_design
+repair_design -slew_margin $slew_margin
 repair_setup_and_hold 4_cts
 detailed_placement
 check_placement -verbose

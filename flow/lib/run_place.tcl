@@ -25,8 +25,11 @@ stitch_scan_chains $scan_chains $scan_exclude $scan_limit $build_dir/reports/3_p
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Repair and legalize
+# The scan enable is constant in both modes and repair skips it, so its tree
+# is sized apart (its slew was 342 ps against 320 in R14).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+strengthen_enable_tree $scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -224,3 +224,52 @@ proc stitch_scan_chains {chains exclude limit report} {
   }
   close $out
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters of the tree under an input port, found through the
+# nets they drive.
+proc enable_tree_cells {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend found $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Every cell of the tree is raised to at least size 4 of its kind and held
+# there. The tree is constant in both modes, so repair never sees its slew,
+# and later repairs shrank it to size 1 (R14).
+proc strengthen_enable_tree {port} {
+  set raised 0
+  foreach inst [enable_tree_cells $port] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind size tail] && $size < 4} {
+      if {![replace_cell [$inst getName] ${kind}x4_$tail]} {
+        error "scan: $master of [$inst getName] has no size 4"
+      }
+      incr raised
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "scan: $raised cells of the $port tree raised to size 4"
+}

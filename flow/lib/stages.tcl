@@ -63,7 +63,7 @@ proc propagate_clocks {} {
 # LVT first. SLVT is freed only while setup still fails, and only while the
 # level's share stays under its cap.
 proc repair_setup_and_hold {stage} {
-  global repair_dont_use setup_margin hold_margin slvt_cap
+  global repair_dont_use setup_margin hold_margin slvt_cap slew_margin
   repair_timing -setup -setup_margin $setup_margin
   if {[sta::worst_slack -max] < 0 && [dict get [area_summary] slvt_share] < $slvt_cap} {
     puts "repair: $stage setup still fails, SLVT freed"
@@ -79,7 +79,7 @@ proc repair_setup_and_hold {stage} {
   # A hold buffer can be left driving a memory's tied pins beyond the slew
   # limit. The limits are then repaired, and hold once more.
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -hold -hold_margin $hold_margin
   }
   set share [dict get [area_summary] slvt_share]

@@ -49,17 +49,32 @@ foreach inst $partitions index {0 1 2 3 4} {
   $inst setPlacementStatus FIRM
 }
 
-# South strip
-# Rows stay only below the row of partitions and its channel, so the top's own
-# cells, the link stages and the clock trunk are all placed in the strip.
+# South strip and port rows
+# Rows stay below the row of partitions and its channel, so the top's own
+# cells, the link stages and the clock trunk are all placed in the strip. The
+# margin above the hub keeps rows of its own for the fec and syn port buffers,
+# which otherwise sat in the strip and sent 260 nets over the hub and back
+# (one M7 short in R15).
 set strip_top [expr {floor(($row_y - $channel) / $row_height_grid) * $row_height_grid}]
+set hub_x [expr {$row_x + 4 * $period}]
+set hub_top [expr {$row_y + [macro_height $hub]}]
+set port_rows_x [snap $hub_x $site_width]
+set port_rows_y [expr {ceil(($hub_top + $macro_halo) / $row_height_grid) * $row_height_grid}]
+set port_rows_sites [expr {int(($die_width - $core_margin - $port_rows_x) / $site_width)}]
+set port_rows 0
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > [dbu $strip_top]} {
-    odb::dbRow_destroy $row
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu $strip_top]} {
+    continue
   }
+  if {[$box yMin] >= [dbu $port_rows_y]} {
+    odb::dbRow_create $block port_row_[incr port_rows] [$row getSite] [dbu $port_rows_x] [$box yMin] \
+      [$row getOrient] HORIZONTAL $port_rows_sites [[$row getSite] getWidth]
+  }
+  odb::dbRow_destroy $row
 }
-puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, strip %.3f um high" \
-  $die_width $die_height $channel_used [expr {$strip_top - $core_margin}]]
+puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, strip %.3f um high, %d port rows" \
+  $die_width $die_height $channel_used [expr {$strip_top - $core_margin}] $port_rows]
 
 # Pins
 # clk enters at the south-west corner, where the trunk starts. fec and syn
@@ -91,8 +106,8 @@ insert_taps $macro_halo
 # Grid
 # The strip has the partitions' own grid. M7 straps cross every partition and
 # land on its M6 supply pins, and M8 and M9 mesh the whole die.
-# M5 and M6 straps stop at the strip, held there by blockages while the grid is
-# built.
+# M5 and M6 straps stop at the strip and the port rows, held there by
+# blockages while the grid is built.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -100,8 +115,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set holds {}
 foreach layer {M5 M6} {
-  lappend holds [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    0 [dbu [expr {$strip_top + 0.5}]] [dbu $die_width] [dbu $die_height]]
+  set layer [[ord::get_db_tech] findLayer $layer]
+  lappend holds [odb::dbObstruction_create $block $layer \
+    0 [dbu [expr {$strip_top + 0.5}]] [dbu [expr {$port_rows_x - 0.5}]] [dbu $die_height]]
+  lappend holds [odb::dbObstruction_create $block $layer \
+    [dbu [expr {$port_rows_x - 0.5}]] [dbu [expr {$strip_top + 0.5}]] [dbu $die_width] [dbu [expr {$port_rows_y - 0.5}]]]
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
