@@ -78,6 +78,11 @@ synth: synth-cluster synth-hub synth-top
 bench:
 	$(SIGNOFF) run signoff/rowan_dm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
+# Revision B: the patched RTL against the model's revision B
+.PHONY: bench-revb
+bench-revb: revb-rtl
+	$(SIGNOFF) run signoff/rowan_dm_revb.toml --only lock,design,bench --out $(BUILD)/signoff/bench_revb -j $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints on the synthesized netlists
 # ----------------------------------------------------------------------------
@@ -118,7 +123,7 @@ equivalence-cluster: $(EQUIV_CLUSTER)/placed.v $(BUILD)/dm_cluster/synth/synth.v
 early-placed-cluster: place-dm_cluster
 	$(SIGNOFF) run signoff/dm_cluster.toml --early $(BUILD)/dm_cluster/3_place.def -j $(THREADS)
 
-CI_STEPS := tools-check bench synth early-hub early-top place-dm_cluster \
+CI_STEPS := tools-check bench bench-revb synth early-hub early-top place-dm_cluster \
             early-placed-cluster equivalence-cluster check-floorplan-dm_cluster
 
 # Every step runs, one at a time, and the last line counts them. A step that
@@ -143,14 +148,31 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Each whole run takes most of the machine's memory at this size, so the
-# levels run one after another, partitions first.
+# levels run one after another, partitions first, then the ECO's. Every step
+# runs even after a failure, and its time goes to the step report.
+SIGNOFF_STEPS := synth final-all views-dm_cluster views-dm_hub \
+                 signoff-dm_cluster signoff-dm_hub signoff-rowan_dm checks \
+                 eco equivalence-eco signoff-dm_cluster_revb signoff-rowan_dm_revb handoff
+SIGNOFF_REPORT := $(BUILD)/signoff/steps.rpt
+
 .PHONY: signoff
-signoff: synth $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.gds)
-	@failed=; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_REPORT))
+	@printf '%-28s %8s  %s\n' step seconds result > $(SIGNOFF_REPORT)
+	@failures=; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; failures="$$failures $$step"; fi; \
+	    printf '%-28s %8d  %s\n' $$step $$(( $$(date +%s) - start )) $$result >> $(SIGNOFF_REPORT); \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed" >&2; exit 1; fi
+	cat $(SIGNOFF_REPORT); \
+	if [ -n "$$failures" ]; then echo "failed:$$failures" >&2; exit 1; fi
+
+# One whole run of one configuration
+SIGNOFF_CONFIGS := dm_cluster dm_hub rowan_dm dm_cluster_revb rowan_dm_revb
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS)))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # ----------------------------------------------------------------------------
 # IR feed points of the partitions

@@ -21,6 +21,12 @@ start  = "build/dm_cluster/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision B is a functional ECO on the routed base cluster"
 
+# The ECO may add or move at most 2% of the base cluster's 32,313 cells.
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 646
+
 # Modes
 [[mode]]
 name = "func"
