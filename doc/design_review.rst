@@ -107,7 +107,9 @@ The findings of the first review are listed first, then those of the second.
      - minor
      - The bit FIFO's output, after padding, feeds both the shadow and the
        shift-in. R is 11 bits and starts at 1024.
-     - revision-B bench against the model's revision B; equivalence of the ECO
+     - revision-B bench against the model's revision B (make bench-revb);
+       equivalence of the ECO (make equivalence-eco, and equiv and rtl in the
+       revision-B sign-off)
    * - DR-12
      - Composition (127, 1, 0, 0) with k = 7: payloads 118 and 119 both gave
        the high amplitude in position 9, so no dematcher could separate them.

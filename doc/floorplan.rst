@@ -300,16 +300,15 @@ stage's M5 blockage at the pin column and outside the 1 um halo of the other
 column. They end at the memory's last M4 supply pin. The offset holds for the
 present outline and must be checked when the memories move.
 
-The table gives the static drop at the hub's worst memory
-(u_corner_turn.g_slice[0]) with the sign-off's feed points, against the 1%
-limit.
+The table gives the static drop at the hub's worst memory with the
+sign-off's feed points, against the 1% limit, from runs R04, R07 and R17.
 
-==========  ==============  ==============
-Rail        Core pitch      Memory straps
-==========  ==============  ==============
-VDD         12.3 mV, 1.75%  6.73 mV, 0.96%
-VSS         13.0 mV, 1.86%  6.77 mV, 0.97%
-==========  ==============  ==============
+==========  ==============  ==============  ===================
+Rail        Core pitch      Memory straps   and M7 pitch 5.4 um
+==========  ==============  ==============  ===================
+VDD         12.3 mV, 1.75%  6.73 mV, 0.96%  4.07 mV, 0.58%
+VSS         13.0 mV, 1.86%  6.77 mV, 0.97%  3.85 mV, 0.55%
+==========  ==============  ==============  ===================
 
 The margin is 3%. A pair moved to 0.4 um from the west column's VDD landing
 lowered VDD to 0.89% but raised VSS to 1.00%, so it was not kept.
