@@ -169,9 +169,11 @@ signoff:
 	cat $(SIGNOFF_REPORT); \
 	if [ -n "$$failures" ]; then echo "failed:$$failures" >&2; exit 1; fi
 
-# One whole run of one configuration
+# One whole run of one configuration. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS := dm_cluster dm_hub rowan_dm dm_cluster_revb rowan_dm_revb
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS)))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_FLAGS)))
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # ----------------------------------------------------------------------------

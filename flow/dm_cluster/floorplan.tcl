@@ -50,4 +50,4 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 # Scan flops, taps and grid
 swap_scan_flops $scan_enable $scan_exclude
 insert_taps $macro_halo
-partition_grid 0.96
+partition_grid 0.96 0.3

@@ -152,7 +152,7 @@ proc insert_taps {halo} {
 
 # Followpins on M1 and M2, straps on M5 and M6, and the M6 straps become the supply pins.
 # A memory pitch gives the memories M5 straps of their own at that pitch.
-proc partition_grid {{memory_pitch {}}} {
+proc partition_grid {{memory_pitch {}} {memory_edge {}}} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -167,15 +167,33 @@ proc partition_grid {{memory_pitch {}}} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-    -halo {1.0 1.0 1.0 1.0}
-  if {$memory_pitch ne {}} {
-    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_pitch \
-      -offset [expr {$memory_pitch / 2}]
-  }
-  add_pdn_connect -grid memories -layers {M4 M5}
-  if {$memory_pitch ne {}} {
-    add_pdn_connect -grid memories -layers {M5 M6}
+  # Memory straps
+  # With an edge, each memory master gets its own grid whose pairs keep that
+  # distance from both side edges. A via onto the M4 supply stripes within
+  # 40 nm of the pin column breaks M4 spacing (R18).
+  if {$memory_edge eq ""} {
+    define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+      -halo {1.0 1.0 1.0 1.0}
+    if {$memory_pitch ne {}} {
+      add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_pitch \
+        -offset [expr {$memory_pitch / 2}]
+    }
+    add_pdn_connect -grid memories -layers {M4 M5}
+    if {$memory_pitch ne {}} {
+      add_pdn_connect -grid memories -layers {M5 M6}
+    }
+  } else {
+    set pair 0.312
+    foreach master [lsort -unique [lmap inst [macro_insts] {[$inst getMaster] getName}]] {
+      set width [um [[[ord::get_db] findMaster $master] getWidth]]
+      set count [expr {int(floor(($width - 2 * $memory_edge - $pair) / $memory_pitch)) + 1}]
+      define_pdn_grid -name memories_$master -voltage_domains CORE -macro -cells $master \
+        -halo {1.0 1.0 1.0 1.0}
+      add_pdn_stripe -grid memories_$master -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_pitch \
+        -offset [expr {$memory_edge + 0.06}] -number_of_straps $count
+      add_pdn_connect -grid memories_$master -layers {M4 M5}
+      add_pdn_connect -grid memories_$master -layers {M5 M6}
+    }
   }
 
   pdngen

@@ -256,20 +256,21 @@ proc enable_tree_cells {port} {
   return $found
 }
 
-# Every cell of the tree is raised to at least size 4 of its kind and held
+# Every cell of the tree is raised to at least size 8 of its kind and held
 # there. The tree is constant in both modes, so repair never sees its slew,
-# and later repairs shrank it to size 1 (R14).
+# and later repairs shrank it to size 1 (R14). Size 4 still left a leaf with a
+# 200 um branch at 342 ps in the top (R18).
 proc strengthen_enable_tree {port} {
   set raised 0
   foreach inst [enable_tree_cells $port] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind size tail] && $size < 4} {
-      if {![replace_cell [$inst getName] ${kind}x4_$tail]} {
-        error "scan: $master of [$inst getName] has no size 4"
+    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind size tail] && $size < 8} {
+      if {![replace_cell [$inst getName] ${kind}x8_$tail]} {
+        error "scan: $master of [$inst getName] has no size 8"
       }
       incr raised
     }
     $inst setDoNotTouch 1
   }
-  puts "scan: $raised cells of the $port tree raised to size 4"
+  puts "scan: $raised cells of the $port tree raised to size 8"
 }
