@@ -11,21 +11,32 @@ specification (Rowan-DM specification, Rowan-DM floorplan).
 =======
 
 The hand-off is built by make from the checkout, and no view is committed.
-The following table gives each view with its state at this revision.
+``make handoff`` writes build/handoff/base and build/handoff/revb, one folder
+for each revision, with the files that the following table lists and a
+manifest of their sizes, SHA-256 sums and the commit.
 
-===================  ==================================================  ======================
-View                 File                                                State
-===================  ==================================================  ======================
-GDS                  build/rowan_dm/6_final.gds, with the partitions'    built
-partition abstracts  build/dm_cluster/views, build/dm_hub/views (LEF)     built
-partition timing     the same folders, one Liberty file per corner        built, one session
-                                                                          per corner
-bank abstract        LEF of the routed top                                not built yet
-bank timing models   Liberty of the routed top, per corner                not built yet
-netlist              build/rowan_dm/final.v                               built
-parasitics           build/signoff/rowan_dm/parasitics                    written by sign-off
-constraints          constraints/rowan_dm.func.sdc and .shift.sdc         committed
-===================  ==================================================  ======================
+===================  =====================================  ===================================================
+View                 File                                   Made from
+===================  =====================================  ===================================================
+GDS                  rowan_dm.gds                           the top's DEF merged with the partitions' GDS
+abstract             rowan_dm.lef                           the routed top, supply pins on M9
+timing models        rowan_dm_ss.lib, _tt.lib, _ff.lib      the routed top and the partitions' views, one
+                                                            corner a session, constraints without
+                                                            set_driving_cell
+netlists             rowan_dm.v, dm_cluster.v, dm_hub.v     each level's final netlist
+parasitics           rowan_dm.spef, dm_cluster.spef,        each level's final database, one set of
+                     dm_hub.spef                            extraction rules (the kit has no corner variants)
+constraints          rowan_dm.func.sdc, rowan_dm.shift.sdc  constraints/
+===================  =====================================  ===================================================
+
+Revision B differs from the base only inside dm_cluster. Its GDS holds the
+revised cluster, its timing models read the revised cluster's views, and its
+dm_cluster.v and dm_cluster.spef are the ECO's. The top's own layout, pins and
+outline are the same in both.
+
+The timing models leave out path exceptions that end at a port, so the
+scan_out pins carry plain clock-to-output arcs, which shift mode does not
+need. The models were not compared with flat timing of the bank.
 
 2 Outline, pins and layers
 ==========================
