@@ -30,6 +30,15 @@ R07    dm_hub      power, ir    1046678   +142.7    0        +9.7      .        
 R08    rowan_dm    sign-off     fd7724d   +152.4    0        +4.0      .         0       25,020     r06_signoff_round
 R09    dm_hub      sign-off     f68999c   +142.7    0        +9.7      .         0       7,881      r06_signoff_round
 R10    rowan_dm    lvs, slack   f68999c   +161.9    0        +4.4      .         .       25,020     r06_signoff_round
+R11    dm_cluster  power, ir    trial     +31.6     0        +13.1     .         .       7,850      r11_cluster_closure
+R12    dm_cluster  power, ir    trial     .         .        .         .         .       7,827      r11_cluster_closure
+R13    dm_cluster  power, ir    8c3e89a   .         .        .         .         .       7,827      r11_cluster_closure
+R14    dm_cluster  sign-off     8c3e89a   +35.7     0        +13.5     .         0       7,827      r11_cluster_closure
+R15    rowan_dm    final        trial     +183.9    0        +7.6      0         1       .          r11_cluster_closure
+R16    dm_cluster  sign-off     0f315d1   +25.1     0        +10.8     .         0       7,827      r11_cluster_closure
+R17    dm_hub      sign-off     0f315d1   +117.1    0        +10.4     .         0       7,881      r11_cluster_closure
+R18    rowan_dm    sign-off     0f315d1   +224.2    0        +4.7      .         10      78,617     r11_cluster_closure
+E1     dm_cluster  ECO, final   48d5a0b   +23.7     0        +10.5     0         0       7,827      e1_revision_b
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -49,6 +58,7 @@ B2     5a7c6bc   rowan_dm                11 pass     99.8%, 99.7%   30 of 30    
 B3     f68999c   rowan_dm                12 pass     99.8%, 99.7%   30 of 30    18 of 20
 B3     f68999c   dm_cluster              12 pass     .              26 of 30    20 of 20
 B3     f68999c   dm_hub                  12 pass     .              24 of 30    19 of 20
+B4     33067f6   dm_hub, with its bench  12 and 7    100%, 100%     28 of 30    19 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
