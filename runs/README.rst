@@ -39,6 +39,10 @@ R16    dm_cluster  sign-off     0f315d1   +25.1     0        +10.8     .        
 R17    dm_hub      sign-off     0f315d1   +117.1    0        +10.4     .         0       7,881      r11_cluster_closure
 R18    rowan_dm    sign-off     0f315d1   +224.2    0        +4.7      .         10      78,617     r11_cluster_closure
 E1     dm_cluster  ECO, final   48d5a0b   +23.7     0        +10.5     0         0       7,827      e1_revision_b
+R19    dm_cluster  sign-off     68b257b   +30.5     0        +11.0     .         0       7,827      r19_clean_signoff
+R20    dm_hub      sign-off     68b257b   +125.5    0        +8.4      .         0       7,881      r19_clean_signoff
+R21    rowan_dm    sign-off     68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
+R22    dm_cluster  sign-off, B  68b257b   +30.5     0        +10.7     .         0       7,827      r19_clean_signoff
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -83,5 +87,24 @@ flat clock tree, SS, TT, FF       insertion 433.3, 338.7, 284.2 ps; skew
                                   38.9, 28.5, 31.7 ps over 14,693 registers
 targets                           SLVT 0% at every level and instance,
                                   utilization 54.03% and 52.16%, outline
+                                  2.999 to 1, channels 11.02 um
+================================  =========================================
+
+C3 ran the same checks inside the clean-checkout run of commit 68b257b
+(record r19_clean_signoff) on the final databases of that run. All five
+checks passed.
+
+================================  =========================================
+Check                             Result
+================================  =========================================
+scan shift, every chain           56 chains of 78 to 305 flops, each out
+                                  after its length with its polarity
+four-state run after reset        every control output known
+flat timing, SS                   setup +12.7 ps, hold +35.9 ps
+flat timing, FF                   hold +14.6 ps
+flat clock tree, SS, TT, FF       insertion 434.3, 340.4, 287.1 ps; skew
+                                  38.7, 31.0, 34.9 ps over 14,693 registers
+targets                           SLVT 0% at every level and instance,
+                                  utilization 54.05% and 52.16%, outline
                                   2.999 to 1, channels 11.02 um
 ================================  =========================================
