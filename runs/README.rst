@@ -43,6 +43,7 @@ R19    dm_cluster  sign-off     68b257b   +30.5     0        +11.0     .        
 R20    dm_hub      sign-off     68b257b   +125.5    0        +8.4      .         0       7,881      r19_clean_signoff
 R21    rowan_dm    sign-off     68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
 R22    dm_cluster  sign-off, B  68b257b   +30.5     0        +10.7     .         0       7,827      r19_clean_signoff
+R23    rowan_dm    sign-off, B  68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the

@@ -11,11 +11,8 @@ synth = "build/rowan_dm/synth/synth.v"
 def   = "build/rowan_dm/6_final.def"
 gds   = "build/revb/rowan_dm/6_final.gds"
 
-# The top's own layout is the base one. Only the cluster inside it changes.
-[frozen]
-start  = "build/rowan_dm/6_final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "revision B changes the cluster alone, whose views the top reads"
+# The top's own layout is the base one, the same DEF, so it has no [frozen]
+# table: sign-off refuses a start that is the final layout itself (R23).
 
 # Modes
 [[mode]]
