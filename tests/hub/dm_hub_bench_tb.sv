@@ -184,7 +184,7 @@ module dm_hub_bench_tb;
   int           resets_in_traffic = 0;
 
   // ==========================================================================
-  // Helpers
+  // Checks and waits
   // ==========================================================================
 
   function automatic void fail(string message);
