@@ -491,6 +491,7 @@ module rowan_dm_tb;
       frames_dematched++;
     end
 
+    count_tail_frame(current_subcarrier, current_comp[choice], current_amplitudes[choice]);
     delivered++;
     frames_total++;
     delivery_time.push_back($time);
@@ -604,32 +605,84 @@ module rowan_dm_tb;
   endfunction
 
   // ==========================================================================
-  // Leading payload zeros
+  // Leading payload bits
   // ==========================================================================
 
   // From lead_base on, frames of lead_length bits follow a schedule of
-  // lead_period, and those at the positions in lead_positions start their
-  // payload with TAIL_LEAD_ZEROS zeros.
+  // lead_period. Those at the positions in lead_zero_positions start their
+  // payload with TAIL_LEAD_BITS zeros, and those in lead_one_positions with
+  // as many ones.
   bit     lead_armed = 1'b0;
   longint lead_base;
   int     lead_length;
   int     lead_period;
-  int     lead_positions [$];
+  int     lead_zero_positions [$];
+  int     lead_one_positions [$];
 
   function automatic logic [127:0] lead_beat(logic [127:0] beat);
     longint first_bit;
     longint start;
     longint frame;
+    int     position;
+    bit     lead_one;
     first_bit = stream_pushed;
-    frame = (first_bit > lead_base + TAIL_LEAD_ZEROS) ? (first_bit - lead_base - TAIL_LEAD_ZEROS) / lead_length : 0;
+    frame = (first_bit > lead_base + TAIL_LEAD_BITS) ? (first_bit - lead_base - TAIL_LEAD_BITS) / lead_length : 0;
     for (start = lead_base + frame * lead_length; start < first_bit + 128; start += lead_length) begin
-      if (int'(frame % lead_period) inside {lead_positions})
-        for (longint index = start; index < start + TAIL_LEAD_ZEROS; index++)
+      position = int'(frame % lead_period);
+      lead_one = position inside {lead_one_positions};
+      if (lead_one || position inside {lead_zero_positions})
+        for (longint index = start; index < start + TAIL_LEAD_BITS; index++)
           if (index >= first_bit && index < first_bit + 128)
-            beat[index - first_bit] = 1'b0;
+            beat[index - first_bit] = lead_one;
       frame++;
     end
     return beat;
+  endfunction
+
+  // Frames from tail_first up to tail_end are counted by subcarrier, with
+  // those whose amplitudes start with the level of count 1 and hold the
+  // level of count 127 at every other step.
+  int tail_first = 0;
+  int tail_end = 0;
+  int tail_frames [8];
+  int tail_rare_first [8];
+
+  function automatic bit rare_first(composition_t composition, amplitudes_t amplitudes);
+    int rare;
+    int common;
+    rare = -1;
+    common = -1;
+    for (int level = 0; level < 4; level++) begin
+      if (level_count(composition, level) == 1)
+        rare = level;
+      if (level_count(composition, level) == FRAME_AMPLITUDES - 1)
+        common = level;
+    end
+    if (rare < 0 || common < 0 || int'(amplitudes[1:0]) != rare)
+      return 1'b0;
+    for (int step = 1; step < FRAME_AMPLITUDES; step++)
+      if (int'(amplitudes[2 * step +: 2]) != common)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void count_tail_frame(int subcarrier, composition_t composition, amplitudes_t amplitudes);
+    if (frame_out < tail_first || frame_out >= tail_end)
+      return;
+    tail_frames[subcarrier]++;
+    if (rare_first(composition, amplitudes))
+      tail_rare_first[subcarrier]++;
+  endfunction
+
+  function automatic void check_tail_frames(int subcarrier);
+    string counts;
+    counts = $sformatf("(%0d,%0d,%0d,%0d)", EXHAUST_COUNTS[subcarrier][0], EXHAUST_COUNTS[subcarrier][1],
+                       EXHAUST_COUNTS[subcarrier][2], EXHAUST_COUNTS[subcarrier][3]);
+    $display("oversize: %s on subcarrier %0d, rare amplitude first in %0d of %0d frames", counts, subcarrier,
+             tail_rare_first[subcarrier], tail_frames[subcarrier]);
+    if (tail_frames[subcarrier] == 0 || tail_rare_first[subcarrier] != tail_frames[subcarrier])
+      bench_fail($sformatf("bench: %0d of %0d frames of %s take the rare amplitude first", tail_rare_first[subcarrier],
+                           tail_frames[subcarrier], counts));
   endfunction
 
   // ==========================================================================
@@ -1353,11 +1406,14 @@ module rowan_dm_tb;
     drain();
 
     schedule.delete();
-    lead_positions.delete();
+    lead_zero_positions.delete();
+    lead_one_positions.delete();
     for (int position = 0; position < TAIL_SCHEDULE_LENGTH; position++) begin
       schedule.push_back(TAIL_SCHEDULE[position]);
-      if (TAIL_SCHEDULE[position] == TAIL_LEAD_SUBCARRIER)
-        lead_positions.push_back(position);
+      if (TAIL_SCHEDULE[position] == TAIL_ZEROS_SUBCARRIER)
+        lead_zero_positions.push_back(position);
+      if (TAIL_SCHEDULE[position] == TAIL_ONES_SUBCARRIER)
+        lead_one_positions.push_back(position);
     end
     program_schedule(schedule);
     first = delivered;
@@ -1365,9 +1421,13 @@ module rowan_dm_tb;
     lead_length = PAYLOAD_MAX + FRAME_AMPLITUDES;
     lead_period = TAIL_SCHEDULE_LENGTH;
     lead_armed = 1'b1;
+    tail_first = first + OVERSIZE_WARMUP;
+    tail_end = tail_first + TAIL_WINDOW;
     start_traffic();
-    check_window("one level to the end", first + OVERSIZE_WARMUP, TAIL_WINDOW);
+    check_window("one level to the end", tail_first, TAIL_WINDOW);
     lead_armed = 1'b0;
+    check_tail_frames(TAIL_ZEROS_SUBCARRIER);
+    check_tail_frames(TAIL_ONES_SUBCARRIER);
     drain();
 
     // Signs only, in bursts

@@ -32,11 +32,14 @@ localparam int OVERSIZE_FRAMES  = 144;
 localparam int OVERSIZE_PAUSES  = 4;
 
 // (1,0,0,127) and (127,1,0,0) alone at k = 245, in a schedule of three so
-// that every engine runs both. Each frame of (1,0,0,127) starts its payload
-// with seven zeros, which puts the code point below B1 = 8, so the frame
-// takes amplitude 0 at its first step and 3 at the 127 others.
-localparam int TAIL_SCHEDULE_LENGTH = 3;
-localparam int TAIL_SCHEDULE [3]    = '{6, 2, 6};
-localparam int TAIL_WINDOW          = 128;
-localparam int TAIL_LEAD_SUBCARRIER = 6;
-localparam int TAIL_LEAD_ZEROS      = 7;
+// that every engine runs both. Every frame of (1,0,0,127) starts its payload
+// with seven zeros and every frame of (127,1,0,0) with seven ones. In both
+// revisions this puts the code point in the rare level's sub-interval, the
+// bottom or the top 8 of the 1024 points, so the frame takes its rare
+// amplitude at the first step and the other one at the 127 others.
+localparam int TAIL_SCHEDULE_LENGTH  = 3;
+localparam int TAIL_SCHEDULE [3]     = '{6, 2, 6};
+localparam int TAIL_WINDOW           = 128;
+localparam int TAIL_ZEROS_SUBCARRIER = 6;
+localparam int TAIL_ONES_SUBCARRIER  = 2;
+localparam int TAIL_LEAD_BITS        = 7;
