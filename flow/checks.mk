@@ -74,9 +74,10 @@ endif
 # Flat timing and clock tree of the bank
 # ----------------------------------------------------------------------------
 
-# Inputs of the flat runs. By default each level's netlist and estimated
-# parasitics are written from its database of FLAT_STAGE (3_place, 4_cts),
-# and FLAT_DATABASE_<level> can name another. Once sign-off has run on the
+# Inputs of the flat runs. By default each level's netlist and parasitics
+# are written from its database of FLAT_STAGE, extracted where the database
+# is routed and estimated where it is only placed (3_place, 4_cts), and
+# FLAT_DATABASE_<level> can name another. Once sign-off has run on the
 # routed levels, FLAT_FROM=signoff takes its netlists and extracted
 # parasitics. FLAT_NETLIST_<level> and FLAT_SPEF_<level> can also be named
 # directly, with {corner} standing for SS, TT or FF.
