@@ -127,6 +127,24 @@ check-flat-timing: $(FLAT_INPUTS)
 	    $(call flat_run,scripts/flat_timing.tcl,$(CHECKS)/flat_timing,$$corner,summary.rpt) || status=1; \
 	done; exit $$status
 
+# The top timed on its partition views, against the flat bank: each
+# boundary row of both at SS and FF. This measures the views for the
+# hand-off and is not one of the checks, since it has no limit of its own.
+VIEW_DATABASE ?= build/rowan_dm/6_final.odb
+
+.PHONY: compare-views
+compare-views: check-flat-timing
+	@mkdir -p $(CHECKS)/view_timing
+	@set -o pipefail; status=0; for corner in SS FF; do \
+	    LEVEL=rowan_dm BUILD_DIR=build/rowan_dm FLOW_HOME=$(FLOW_HOME) CORNER=$$corner VIEW_OUT=$(CHECKS)/view_timing \
+	        VIEW_DATABASE=$(VIEW_DATABASE) SDC=constraints/rowan_dm.func.sdc \
+	        VIEW_SPEF="$$(echo '$(FLAT_SPEF_rowan_dm)' | sed "s/{corner}/$$corner/")" \
+	        timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/view_timing.tcl > $(CHECKS)/view_timing/$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/view_timing/$$corner.log; status=1; continue; }; \
+	    $(PYTHON) scripts/compare_views.py --flat $(CHECKS)/flat_timing/$$corner.summary.rpt \
+	        --view $(CHECKS)/view_timing/$$corner.summary.rpt | tee $(CHECKS)/view_timing/$$corner.compare.rpt || status=1; \
+	done; exit $$status
+
 # A top tree built with no plan for the partitions' own delay, for the
 # failing case: FLAT_DATABASE_rowan_dm=$(CHECKS)/cases/rowan_dm_plain_tree.odb
 $(CHECKS)/cases/rowan_dm_plain_tree.odb: build/rowan_dm/3_place.odb tests/cases/clock_plain_top_tree.tcl
