@@ -13,7 +13,9 @@ specification (Rowan-DM specification, Rowan-DM floorplan).
 The hand-off is built by make from the checkout, and no view is committed.
 ``make handoff`` writes build/handoff/base and build/handoff/revb, one folder
 for each revision, with the files that the following table lists and a
-manifest of their sizes, SHA-256 sums and the commit.
+manifest of their sizes, SHA-256 sums and the commit. The manifest also
+records the cluster's loop slack from the layout's final report and, for
+revision B, the cells that the ECO added and moved.
 
 ===================  =====================================  ===================================================
 View                 File                                   Made from
@@ -36,7 +38,14 @@ outline are the same in both.
 
 The timing models leave out path exceptions that end at a port, so the
 scan_out pins carry plain clock-to-output arcs, which shift mode does not
-need. The models were not compared with flat timing of the bank.
+need. The top's own models were not compared with flat timing of the bank.
+The partitions' views, from which the top is timed and its models are made,
+were compared (``make compare-views``). Every path between a partition and
+the top's registers has the same slack on the views as flat, within 0.7 ps.
+The paths between the hub and the top's ports differ by up to 18.8 ps at SS,
+because their budgets count from the register nearest the mean clock
+arrival, which on views is chosen among the top's own registers and flat
+among all of the bank's.
 
 2 Outline, pins and layers
 ==========================

@@ -90,8 +90,12 @@ $(HANDOFF)/$(1)/rowan_dm.%.sdc: constraints/rowan_dm.%.sdc
 	cp $$< $$@
 
 # Rewritten only when a size, a sum or the commit has changed
+# The manifest also records the cluster's loop slack, and for revision B the
+# ECO's added and moved cells, from the cluster's final layout summary.
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
-	@$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES))
+	@$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ \
+	    --cluster-summary $(HANDOFF_DIR_$(1)_dm_cluster)/reports/6_final.summary.rpt $(if $(filter revb,$(1)),--eco) \
+	    $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES))
 
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 .PHONY: handoff-$(1)
