@@ -40,12 +40,12 @@ The timing models leave out path exceptions that end at a port, so the
 scan_out pins carry plain clock-to-output arcs, which shift mode does not
 need. The top's own models were not compared with flat timing of the bank.
 The partitions' views, from which the top is timed and its models are made,
-were compared (``make compare-views``). Every path between a partition and
-the top's registers has the same slack on the views as flat, within 0.7 ps.
-The paths between the hub and the top's ports differ by up to 18.8 ps at SS,
-because their budgets count from the register nearest the mean clock
-arrival, which on views is chosen among the top's own registers and flat
-among all of the bank's.
+were compared (``make compare-views``, run C5). Every path between a
+partition and another partition or the top's registers has the same slack on
+the views as flat, within 0.7 ps. The paths between the hub and the top's
+ports differ by up to 18.8 ps at SS, because their budgets count from the
+register nearest the mean clock arrival, which on views is chosen among the
+top's own registers and flat among all of the bank's.
 
 2 Outline, pins and layers
 ==========================

@@ -44,6 +44,12 @@ R20    dm_hub      sign-off     68b257b   +125.5    0        +8.4      .        
 R21    rowan_dm    sign-off     68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
 R22    dm_cluster  sign-off, B  68b257b   +30.5     0        +10.7     .         0       7,827      r19_clean_signoff
 R23    rowan_dm    sign-off, B  68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
+R24    dm_cluster  sign-off     575695b   +30.5     0        +11.0     .         0       7,827      r24_clean_signoff
+R25    dm_hub      sign-off     575695b   +125.5    0        +8.4      .         0       7,881      r24_clean_signoff
+R26    rowan_dm    sign-off     575695b   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
+R27    dm_cluster  sign-off, B  575695b   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
+R28    dm_cluster  sign-off, B  4d05066   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
+R29    rowan_dm    sign-off, B  4d05066   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -64,6 +70,7 @@ B3     f68999c   rowan_dm                12 pass     99.8%, 99.7%   30 of 30    
 B3     f68999c   dm_cluster              12 pass     .              26 of 30    20 of 20
 B3     f68999c   dm_hub                  12 pass     .              24 of 30    19 of 20
 B4     33067f6   dm_hub, with its bench  12 and 7    100%, 100%     28 of 30    19 of 20
+B5     ae7ed51   dm_cluster, revision B  12 pass     .              26 of 30    20 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -73,8 +80,9 @@ that no stimulus at the ports can show them, in the bench's README.
 3 Own checks
 ============
 
-C1 ran ``make checks`` on the final databases of commit f68999c, with the
-layout's own extraction, in 5 min 42 s. All five checks passed.
+C1 ran ``make checks`` on the final databases of commit f68999c in 5 min
+42 s. All five checks passed. Flat timing and the clock tree read parasitics
+estimated from placement, although the databases were routed.
 
 ================================  =========================================
 Check                             Result
@@ -92,8 +100,8 @@ targets                           SLVT 0% at every level and instance,
 ================================  =========================================
 
 C3 ran the same checks inside the clean-checkout run of commit 68b257b
-(record r19_clean_signoff) on the final databases of that run. All five
-checks passed.
+(record r19_clean_signoff) on the final databases of that run, again with
+the placement estimate. All five checks passed.
 
 ================================  =========================================
 Check                             Result
@@ -109,3 +117,36 @@ targets                           SLVT 0% at every level and instance,
                                   utilization 54.05% and 52.16%, outline
                                   2.999 to 1, channels 11.02 um
 ================================  =========================================
+
+C4 ran the checks inside the clean-checkout run of commit 575695b (record
+r24_clean_signoff) on the same layouts, with every routed level extracted by
+the kit's rules. All five checks passed, and the figures that changed are
+given in the following table.
+
+================================  =========================================
+Check                             Result
+================================  =========================================
+flat timing, SS                   setup +23.7 ps, hold +30.5 ps
+flat timing, FF                   hold +10.8 ps
+flat clock tree, SS, TT, FF       insertion 391.1, 294.4, 239.4 ps; skew
+                                  53.6, 32.3, 20.9 ps over 14,693 registers
+================================  =========================================
+
+C5 ran ``make compare-views`` at commit 4d05066 on the same layouts and
+parasitics. It times the top on its partitions' views and sets the worst
+path through each partition's inputs and outputs beside the flat run's, at
+SS and FF. The table gives the largest differences.
+
+=======================================  ===================================
+Paths                                    View slack less flat slack
+=======================================  ===================================
+partition to partition or top register   -0.7 to +0.3 ps (16 rows at SS,
+                                         8 at FF)
+top port to hub, hold                    +18.8 ps at SS, +4.0 ps at FF
+hub to top port, setup                   +18.0 ps at SS
+hub to top port, hold                    -3.2 ps at SS, -1.5 ps at FF
+=======================================  ===================================
+
+Port budgets count from the register nearest the mean clock arrival, which
+on the views is chosen among the top's own registers and in the flat run
+among all of the bank's, so only the port rows differ.
