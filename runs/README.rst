@@ -50,6 +50,7 @@ R26    rowan_dm    sign-off     575695b   +142.4    0        +12.3     .        
 R27    dm_cluster  sign-off, B  575695b   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
 R28    dm_cluster  sign-off, B  4d05066   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
 R29    rowan_dm    sign-off, B  4d05066   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
+D1     all three   drc, seeds   07ba5b7   .         .        .         .         0       .          r24_clean_signoff
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the

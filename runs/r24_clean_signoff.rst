@@ -146,8 +146,24 @@ The top of revision B read both partitions' runs as passing::
 
 Sign-off's DRC deck checks a drawn share of each die's 10 um windows, and
 found no marker in them: 36 of 90 for the cluster, 36 of 100 for the hub and
-167 of 833 for the top, in both revisions. The other windows were not
-checked in these runs.
+167 of 833 for the top, in both revisions. After the pass, run D1 (commit
+07ba5b7) ran the DRC check alone on the same layouts with other draws
+(--seed 2 and 3 on each partition, --seed 2 on the top), and every draw
+passed with no judged marker, as the table gives. Draws may overlap, and
+windows outside them were not checked.
+
+==========  ====  ==========  ======  ==================
+Level       Seed  Windows     Judged  Stock-rule markers
+==========  ====  ==========  ======  ==================
+dm_cluster  2     36 of 90    0       12,580
+dm_cluster  3     36 of 90    0       12,678
+dm_hub      2     36 of 100   0       13,490
+dm_hub      3     36 of 100   0       13,429
+rowan_dm    2     167 of 833  0       116,602
+==========  ====  ==========  ======  ==================
+
+Stock-rule markers fall in rules that the kit's stock blocks also break,
+which sign-off counts and does not judge.
 
 5 Own checks
 ============
