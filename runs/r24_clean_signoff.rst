@@ -41,7 +41,7 @@ make include, which no step before the checks reads, so every step ran on
 the inputs of 575695b. The layout steps found their inputs unchanged, and
 the base top's GDS is byte for byte that of R21. CI passed all 10 steps from
 an empty build at commit ae7ed51 in about 20 minutes, alongside the first
-part of this run.
+part of this run, and again at 07ba5b7 in 16 min 10 s.
 
 The table gives each step with its time, from build/signoff/steps.rpt.
 
