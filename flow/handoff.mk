@@ -89,8 +89,8 @@ $(HANDOFF)/$(1)/rowan_dm.%.sdc: constraints/rowan_dm.%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Rewritten only when a size, a sum or the commit has changed
-# The manifest also records the cluster's loop slack, and for revision B the
+# Rewritten only when a size, a sum, a figure or the commit has changed. The
+# manifest also records the cluster's loop slack, and for revision B the
 # ECO's added and moved cells, from the cluster's final layout summary.
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	@$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ \

@@ -132,6 +132,18 @@ Equivalence                 2,107 of 2,107         .
 DRC markers judged          0                      0
 ==========================  =====================  =====================
 
+The table compares revision B's runs before and after the bench change.
+
+==========================  =====================  =====================
+Figure                      R22 and R23, 68b257b   R28 and R29, 4d05066
+==========================  =====================  =====================
+Cluster mutants, all        25 of 30 (bar 26)      26 of 30
+Survivor 4                  survived               caught (oversize run)
+Cluster verdict             FAIL (mutants)         PASS, 29 checks
+Top levels check            FAIL (cluster run)     PASS
+Top verdict                 FAIL (levels, frozen)  PASS, 29 checks
+==========================  =====================  =====================
+
 The cluster's worst setup path is the engine loop in both revisions, so the
 loop slack is +30.5 ps at SS, and +24.9 ps by the layout's own extraction.
 The frozen check found no change to ports, pins, pin order, outline, clock
