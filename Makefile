@@ -170,10 +170,18 @@ signoff:
 	if [ -n "$$failures" ]; then echo "failed:$$failures" >&2; exit 1; fi
 
 # One whole run of one configuration. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# runs/signoff.csv after a change that moves the figures, and RELEASE=1 runs
+# every level at the release bars, where nothing may stay pending and extra
+# benches do not count.
 SIGNOFF_FLAGS   ?=
+RELEASE         ?=
+SIGNOFF_RUN     := $(SIGNOFF_FLAGS) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CONFIGS := dm_cluster dm_hub rowan_dm dm_cluster_revb rowan_dm_revb
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_FLAGS)))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_RUN)))
+
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # ----------------------------------------------------------------------------

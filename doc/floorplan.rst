@@ -6,9 +6,10 @@ Rowan-DM is laid out in three levels. dm_cluster and dm_hub are hardened as
 partitions, and the top, rowan_dm, places the four clusters and the hub as hard
 blocks in one row along its north edge, with its own logic in a strip along the
 south edge. Every size below is derived in the floorplan scripts of the flow
-(flow/LEVEL/floorplan.tcl) from the synthesized netlist, so the figures follow
-the netlist until the outlines are frozen at RTL freeze. The figures given here
-come from the first full synthesis of each level.
+(flow/LEVEL/floorplan.tcl) from the synthesized netlist. The RTL is frozen at
+commit 4d5b124, so the netlist and the outlines no longer change, and the
+sign-off limits hold each level's die area as a goal. The figures given here
+come from the synthesis of the frozen RTL in runs R24 to R26.
 
 1 Partition outlines
 ====================
@@ -23,20 +24,23 @@ The cluster's die width plus an 11 um channel is held to a whole number of
 10.8 um steps, two pitches of the top's M7 straps (section 7). Its height takes up
 the difference, which keeps the utilization and leaves the aspect at 1.11.
 
-The following table gives the derivation.
+The following table gives the derivation of the frozen outlines, from the
+floorplan stage of runs R24 and R25.
 
 ==================================  ==================  ==================
 Quantity                            dm_cluster          dm_hub
 ==================================  ==================  ==================
-Cells of the first synthesis        30,073              16,389
+Cells of the synthesis              29,978              16,389
 Flops swapped to scan flops         2,107               4,878
-Cell area after the swap (um2)      3,871.8             2,942.3
-Taps and end caps (um2)             34.9                44.8
+Cell area after the swap (um2)      3,861.1             2,942.3
+Taps and end caps (um2)             34.8                44.8
 Macros (um2)                        334.6               1,123.6
 Starting utilization                54%                 52%
-Core (um)                           84.024 x 93.420     88.722 x 88.830
-Utilization reached                 54.03%              52.16%
-Die (um)                            86.184 x 95.580     90.882 x 90.990
+Core (um)                           84.024 x 93.150     88.722 x 88.830
+Core area (um2)                     7,826.8             7,881.2
+Utilization reached                 54.05%              52.16%
+Die (um)                            86.184 x 95.310     90.882 x 90.990
+Die area (um2)                      8,214.2             8,269.4
 ==================================  ==================  ==================
 
 Taps stand every 50 um along a row, shifted by 25 um from one row to the next,
@@ -281,6 +285,15 @@ partition's own origin: VSS strap centres at 2.70 + 5.4 k um and VDD strap
 centres at 3.34 + 5.4 k um, for k = 0, 1, 2 and on. A partition's own IR run
 is fed only at these points on its M6 straps, so that the drop along those
 straps is counted in its 1%. The bank takes its supply on its M9 straps.
+
+The IR runs load each memory with its own Liberty power in the workload plus
+the memory power of the requirements (1.2 mW for each 64x21 and 64x28 macro,
+3.5 mW for each 128x64 macro), because sign-off adds that figure to the
+Liberty power. Each cluster memory therefore draws 2.55 mW and each corner-turn
+memory 8.47 mW in these runs. The static drop of a resistive grid fed from
+fixed sources grows with every load current, so the drops measured at this
+higher load bound the drops at the requirements' figures, and the IR targets
+are met with margin.
 
 7.1 Hub memory straps
 ---------------------

@@ -92,6 +92,9 @@ and opens every engine clock gate.
 
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 each partition, fed where the top's M7 straps land on its M6 straps, and 2% at
-the top, fed on the M9 straps. The memories count at 1.2 mW for each 64x21 and
-64x28 macro and 3.5 mW for each 128x64 macro. Their views are typical only, so
-every power and drop figure that includes them is an estimate.
+the top, fed on the M9 straps. The IR runs load each 64x21 and 64x28 memory
+with 2.55 mW and each 128x64 memory with 8.47 mW, its own Liberty power plus
+the 1.2 mW or 3.5 mW of the requirements, so the drops bound those at the
+requirements' figures (Rowan-DM floorplan, clocks and power, section 7). The
+memories' views are typical only, so every power and drop figure that
+includes them is an estimate.

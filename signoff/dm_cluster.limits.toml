@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.033]
+
+# Outline frozen with the RTL: 54% starting utilization on a near-square core
+[[goal]]
+figure = "die_area_um2"
+max = 8215

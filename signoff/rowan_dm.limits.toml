@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_levels_per_cycle"
 min = 16.0
+
+# Outline frozen with the RTL: the partition row with its channels and the south strip, 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 80024
