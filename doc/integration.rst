@@ -50,12 +50,40 @@ top's own registers and flat among all of the bank's.
 2 Outline, pins and layers
 ==========================
 
-The block is a 3:1 rectangle, long side east-west, of the size that the
-floorplan document derives. The FEC input pins lie on the north edge above the
-hub, the synthesis output pins on the east edge, and clk, the resets, the
-register port and scan on the south edge from its west end. Signals use M1 to
-M7. M8 and M9 carry only the supply mesh, and the block takes its supply on
-its M9 straps, which the DSP's grid must cover at their 21.6 um pitch.
+The block is a 3:1 rectangle of 489.888 x 163.350 um, long side east-west, as
+the floorplan document derives in section 5. Signals use M1 to M7. M8 and M9
+carry only the supply mesh.
+
+The following table gives the signal pins by group, from the routed top of
+run R26 (scripts/pin_groups.py on its final DEF). Spans give the first and
+last pin centre along the edge, from the south-west corner of the die. Both
+revisions have the same pins.
+
+=====================================  =====  ======  =====  ======================
+Pins                                   Count  Edge    Layer  Span (um)
+=====================================  =====  ======  =====  ======================
+fec_data                               128    north   M5     x 423.852 to 456.588
+fec_valid, fec_ready                   2      north   M5     x 424.140 to 424.620
+syn_data                               128    east    M4     y 80.748 to 99.564
+syn_valid, syn_frame, syn_subcarrier   5      east    M4     y 69.132 to 80.652
+clk, rst_n                             2      south   M5     x 1.116 to 51.276
+reg_clk, reg_rst_n                     2      south   M5     x 51.372 to 54.252
+reg_req, reg_write, reg_addr, reg_*    80     south   M5     x 0.780 to 58.764
+scan_en                                1      south   M5     x 66.732
+scan_in                                56     south   M5     x 58.860 to 293.868
+scan_out                               56     south   M5     x 59.436 to 291.564
+=====================================  =====  ======  =====  ======================
+
+The block takes its supply on its M9 straps, which run north to south over
+the full height of the die. The DSP's grid must cover them. The table gives
+them.
+
+======  =====  ===========  ===========  ==================  ==================
+Net     Layer  Straps       Width (um)   Pitch (um)          First centre (um)
+======  =====  ===========  ===========  ==================  ==================
+VSS     M9     23           1.6          21.6                x 6.080
+VDD     M9     23           1.6          21.6                x 8.680
+======  =====  ===========  ===========  ==================  ==================
 
 3 Timing at the boundary
 ========================
@@ -82,19 +110,76 @@ internally.
 4 Test
 ======
 
-Scan has 56 chains of at most 400 flops: chains 0 to 54 on clk and chain 55 on
-reg_clk. Each flop of a chain inverts, so a chain of n flops returns its input
-inverted when n is odd. scan_en is 0 in functional mode and 1 in shift mode,
-and opens every engine clock gate.
+Scan is full, with 56 chains of at most 400 flops. Each chain stays inside one
+partition instance and one clock domain, so no lockup latch is needed. scan_en
+is 0 in functional mode and 1 in shift mode, and opens every engine clock
+gate. The table gives the chains, from the scan reports of runs R24 to R26.
+Revision B adds no flop, so its chains are the same.
+
+========  ==========================  =======  ==============
+Chains    Flops from                  Clock    Flops a chain
+========  ==========================  =======  ==============
+0 to 31   u_cluster0 to u_cluster3,   clk      263 to 264
+          chains 8c to 8c + 7
+32 to 47  u_hub                       clk      304 to 305
+48 to 54  top logic                   clk      196 to 197
+55        register port               reg_clk  78
+========  ==========================  =======  ==============
+
+Each flop of a chain has only an inverted output, so a chain of n flops returns
+its input inverted when n is odd. Chain i runs from scan_in[i] to scan_out[i].
 
 5 Power
 =======
 
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 each partition, fed where the top's M7 straps land on its M6 straps, and 2% at
-the top, fed on the M9 straps. The IR runs load each 64x21 and 64x28 memory
-with 2.55 mW and each 128x64 memory with 8.47 mW, its own Liberty power plus
-the 1.2 mW or 3.5 mW of the requirements, so the drops bound those at the
-requirements' figures (Rowan-DM floorplan, clocks and power, section 7). The
-memories' views are typical only, so every power and drop figure that
-includes them is an estimate.
+the top, fed on the M9 straps. The table gives the power in the sustained
+workload at TT (0.7 V) and the worst drop of each level, from runs R24 to R26
+and R29. The current is the same on VDD and VSS.
+
+=================  ============  =============  =============  =============
+Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
+=================  ============  =============  =============  =============
+dm_cluster         22.6          32.3           0.85%          0.59%
+dm_hub             42.8          61.1           0.58%          0.55%
+rowan_dm, base     136.3         194.8          1.76%          1.44%
+rowan_dm, rev. B   136.5         195.0          1.76%          1.44%
+=================  ============  =============  =============  =============
+
+The bank's figure holds the four clusters and the hub (133.3 mW) and the top's
+own logic (3.0 mW). The IR runs load each 64x21 and 64x28 memory with
+2.55 mW and each 128x64 memory with 8.47 mW, its own Liberty power plus the
+1.2 mW or 3.5 mW of the requirements, so the drops bound those at the
+requirements' figures (Rowan-DM floorplan, clocks and power, section 7).
+
+6 Revisions
+===========
+
+Revision B gives each split's truncation remainder to the lowest level with a
+nonzero count instead of the highest. It differs from the base only inside
+dm_cluster, where the ECO adds 80 inverters and moves no cell (Rowan-DM
+specification, section 7). The outline, pins, supply straps, scan chains,
+clock tree and the hub are the same. The far-end receiver must use the
+dematcher of the same revision. The table gives the views to take.
+
+==================  ===========================  ===============================
+View                Base                         Revision B
+==================  ===========================  ===============================
+GDS                 handoff/base/rowan_dm.gds    handoff/revb/rowan_dm.gds
+LEF                 either (the same pins and    either
+                    blockages)
+Liberty             handoff/base/rowan_dm_*.lib  handoff/revb/rowan_dm_*.lib
+netlists, SPEF      handoff/base                 handoff/revb (dm_cluster.v and
+                                                 dm_cluster.spef are the ECO's)
+SDC                 either (the same file)       either
+==================  ===========================  ===============================
+
+7 Estimates
+===========
+
+The memories' Liberty and LEF views are typical only, so every power, drop
+and memory timing figure that includes them is an estimate. These are the
+power and drop figures of section 5, and the memories' own delays at SS and
+FF, which are the typical values with 10% taken each way. All other figures
+come from sign-off runs on extracted parasitics.
