@@ -148,11 +148,13 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Each whole run takes most of the machine's memory at this size, so the
-# levels run one after another, partitions first, then the ECO's. Every step
+# levels run one after another, partitions first, then the ECO's, the hand-off
+# and the comparisons of views and models with flat timing. Every step
 # runs even after a failure, and its time goes to the step report.
 SIGNOFF_STEPS := synth final-all views-dm_cluster views-dm_hub \
                  signoff-dm_cluster signoff-dm_hub signoff-rowan_dm checks \
-                 eco equivalence-eco signoff-dm_cluster_revb signoff-rowan_dm_revb handoff
+                 eco equivalence-eco signoff-dm_cluster_revb signoff-rowan_dm_revb handoff \
+                 compare-views compare-models
 SIGNOFF_REPORT := $(BUILD)/signoff/steps.rpt
 
 .PHONY: signoff

@@ -17,35 +17,63 @@ manifest of their sizes, SHA-256 sums and the commit. The manifest also
 records the cluster's loop slack from the layout's final report and, for
 revision B, the cells that the ECO added and moved.
 
-===================  =====================================  ===================================================
-View                 File                                   Made from
-===================  =====================================  ===================================================
-GDS                  rowan_dm.gds                           the top's DEF merged with the partitions' GDS
-abstract             rowan_dm.lef                           the routed top, supply pins on M9
-timing models        rowan_dm_ss.lib, _tt.lib, _ff.lib      the routed top and the partitions' views, one
-                                                            corner a session, constraints without
-                                                            set_driving_cell
-netlists             rowan_dm.v, dm_cluster.v, dm_hub.v     each level's final netlist
-parasitics           rowan_dm.spef, dm_cluster.spef,        each level's final database, one set of
-                     dm_hub.spef                            extraction rules (the kit has no corner variants)
-constraints          rowan_dm.func.sdc, rowan_dm.shift.sdc  constraints/
-===================  =====================================  ===================================================
+=======================  =====================================  ===================================================
+View                     File                                   Made from
+=======================  =====================================  ===================================================
+GDS                      rowan_dm.gds                           the top's DEF merged with the partitions' GDS
+abstract                 rowan_dm.lef                           the routed top, supply pins on M9
+timing models            rowan_dm_ss.lib, _tt.lib, _ff.lib      the routed top and the partitions' views, one
+                                                                corner a session, constraints without
+                                                                set_driving_cell
+shift timing models      rowan_dm_shift_ss.lib, _ff.lib         the same from the shift constraints, with shift
+                                                                views of both partitions
+model constraints        rowan_dm_ss.sdc, _tt.sdc, _ff.sdc,     the bank's constraints of the mode, measured on
+                         rowan_dm_shift_ss.sdc, _ff.sdc         the flat bank of the revision at the corner
+netlists                 rowan_dm.v, dm_cluster.v, dm_hub.v     each level's final netlist
+parasitics               rowan_dm.spef, dm_cluster.spef,        each level's final database, one set of
+                         dm_hub.spef                            extraction rules (the kit has no corner variants)
+constraints              rowan_dm.func.sdc, rowan_dm.shift.sdc  constraints/
+=======================  =====================================  ===================================================
 
 Revision B differs from the base only inside dm_cluster. Its GDS holds the
 revised cluster, its timing models read the revised cluster's views, and its
 dm_cluster.v and dm_cluster.spef are the ECO's. The top's own layout, pins and
 outline are the same in both.
 
-The timing models leave out path exceptions that end at a port, so the
-scan_out pins carry plain clock-to-output arcs, which shift mode does not
-need. The top's own models were not compared with flat timing of the bank.
+The timing models leave out every path exception that ends at a port, and
+their arcs hold the block's own clock tree. The exceptions therefore go with
+the models in a constraints file of the same name, which the integrator
+applies around the macro (rowan_dm_ss.sdc with rowan_dm_ss.lib). Each file is
+the bank's constraints of its mode with every comment, and the following
+lines are changed for the model:
+
+- The port budgets count from the clock arrival at the register nearest the
+  mean, which the model cannot see. Each budget is moved to the clock at the
+  pin by that register's early or late arrival, which the file states.
+- The bounds that leave out the clock latency (scan_in and scan_out in
+  functional mode, rst_n and reg_rst_n in both modes) cannot leave out the
+  tree inside the model. Each port gets its own bound, moved by the latency
+  of the register at its far end.
+
+The models' clock-to-output arcs hold delays without derating, and the
+derates of the file apply to them, so no other derate may be set on the
+macro. The false hold paths and the handshake bounds between clk and reg_clk
+stand as in the bank's constraints.
+
+The functional models have no hold arc on scan_in, because the functional
+constraints drop that check. Shift mode, with scan_en at 1, also opens the
+engine clock gates. The shift models at SS and FF are written from the shift
+constraints with shift views of both partitions, and scan_in and scan_out
+must be timed on them.
+
 The partitions' views, from which the top is timed and its models are made,
 were compared (``make compare-views``, run C5). Every path between a
 partition and another partition or the top's registers has the same slack on
 the views as flat, within 0.7 ps. The paths between the hub and the top's
 ports differ by up to 18.8 ps at SS, because their budgets count from the
 register nearest the mean clock arrival, which on views is chosen among the
-top's own registers and flat among all of the bank's.
+top's own registers and flat among all of the bank's. The models of the top
+are compared with the flat bank in section 3.
 
 2 Outline, pins and layers
 ==========================
@@ -103,9 +131,68 @@ reg_* inputs and outputs        5 ns        reg_clk
 scan_in, scan_out (shift)       5 ns        clk or reg_clk (chain 55)
 ==============================  ==========  ==================================
 
+The spine must balance the block's clk pin against the FEC encoder and the
+synthesis bank with the insertion delay from the pin to the registers. The
+table gives it over all 14,693 clk registers and the 84 reg_clk registers of
+the bank, from the flat clock tree report of run C4 on extracted parasitics.
+Revision B adds no register and leaves the tree as it is.
+
+======  ===========================  ==========  ==========================
+Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
+======  ===========================  ==========  ==========================
+SS      337.5 to 391.1 ps            53.6 ps     107.8 ps
+TT      262.1 to 294.4 ps            32.3 ps     81.7 ps
+FF      218.5 to 239.4 ps            20.9 ps     66.8 ps
+======  ===========================  ==========  ==========================
+
 rst_n and reg_rst_n are asynchronous. Each needs only a clean edge at the pin.
 clk and reg_clk are unrelated, and the block holds every crossing between them
 internally.
+
+The models under their constraints files were compared with the flat bank
+(``make compare-models``, run M1). Each port's worst setup and hold slack at
+SS and FF is taken in both modes of both revisions, once on the model in a
+netlist that holds only the bank, and once on the routed bank from the
+hand-off's netlists and parasitics under the bank's own constraints. A port
+must have a slack on both sides or on neither, and the two may differ by at
+most 3 ps. The model holds each pin's load as one capacitance and meets the
+driving cell at the pin instead of along the routed net, and each moved
+bound is rounded to 0.1 ps. The flat slack of an output includes the credit
+for the clock path that the launching register shares with the register
+nearest the mean, up to 18.9 ps at SS in functional mode and 51.2 ps on
+scan_out in shift mode. The model cannot hold it, so the flat slack is
+compared less that credit, and the model is the more pessimistic by that
+amount.
+
+The following table gives the worst slack of each port group on the model
+and flat for the base, in ps. Revision B is within 0.4 ps of it in every
+group. The last column is the largest difference of any port of the group
+in either revision, mode or corner, after the credit.
+
+=======================  =====  =================  =================  =================  =================  =======
+Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
+=======================  =====  =================  =================  =================  =================  =======
+fec_data, fec_valid      func   305.1 / 304.9      89.7 / 90.0        437.3 / 437.4      32.5 / 32.4        -0.4
+fec_ready                func   210.1 / 229.7      91.7 / 110.7       377.1 / 389.8      40.8 / 53.6        -0.7
+syn_*                    func   138.3 / 157.6      114.9 / 133.9      361.1 / 373.6      54.2 / 66.9        -1.1
+reg_* inputs             func   4786.4 / 4786.9    44.6 / 44.0        4865.8 / 4866.4    15.5 / 15.7        -0.9
+reg_* outputs            func   4629.2 / 4638.4    173.8 / 188.8      4790.6 / 4795.8    87.5 / 92.3        -0.6
+rst_n, reg_rst_n         func   1052.1 / 1052.3    none               1079.4 / 1079.4    none               -0.2
+scan_in                  shift  4611.1 / 4611.4    17.3 / 16.5        4776.1 / 4776.7    9.9 / 9.2          -2.3
+scan_out                 shift  4537.1 / 4557.0    84.6 / 103.7       4728.6 / 4741.2    27.9 / 40.6        -2.1
+=======================  =====  =================  =================  =================  =================  =======
+
+Each cell gives the model's slack, then the flat one. In functional mode
+scan_in and scan_out have only their bounds, and their setup slack at SS is
+824.7 ps and 714.4 ps on the model against 824.8 ps and 715.6 ps flat. The
+other groups have the same slack in shift mode as in functional mode, apart
+from the setup slack of the clk ports, whose period is then 10 ns.
+
+The comparison was seen to fail on a model whose late arc of fec_ready is
+20 ps slow, at -21.7 ps on that port. ``make model-slow-arc`` writes that
+model to build/checks/cases/models, and ``make compare-models`` then reads it
+with ``MODEL_VIEWS=build/checks/cases/models COMPARE_REVISIONS=base
+COMPARE_MODES=func COMPARE_CORNERS=SS COMPARE_DIR=build/checks/cases/model_timing``.
 
 4 Test
 ======
@@ -169,10 +256,11 @@ View                Base                         Revision B
 GDS                 handoff/base/rowan_dm.gds    handoff/revb/rowan_dm.gds
 LEF                 either (the same pins and    either
                     blockages)
-Liberty             handoff/base/rowan_dm_*.lib  handoff/revb/rowan_dm_*.lib
+Liberty and model   handoff/base/rowan_dm_*.lib  handoff/revb/rowan_dm_*.lib
+constraints         and rowan_dm_*.sdc           and rowan_dm_*.sdc
 netlists, SPEF      handoff/base                 handoff/revb (dm_cluster.v and
                                                  dm_cluster.spef are the ECO's)
-SDC                 either (the same file)       either
+bank constraints    either (the same files)      either
 ==================  ===========================  ===============================
 
 7 Estimates

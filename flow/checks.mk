@@ -145,6 +145,54 @@ compare-views: check-flat-timing
 	        --view $(CHECKS)/view_timing/$$corner.summary.rpt | tee $(CHECKS)/view_timing/$$corner.compare.rpt || status=1; \
 	done; exit $$status
 
+# The bank's hand-off models under the constraints that go with them,
+# against the flat bank of the same revision, port by port. The flat side
+# reads the hand-off's own netlists and parasitics from COMPARE_FLAT, and
+# the models and their constraints come from MODEL_VIEWS, so that a failing
+# case can stand in for them. Run after the hand-off.
+COMPARE_REVISIONS ?= base revb
+COMPARE_MODES     ?= func shift
+COMPARE_CORNERS   ?= SS FF
+COMPARE_FLAT      ?= build/handoff
+MODEL_VIEWS       ?= build/handoff
+COMPARE_DIR       ?= $(CHECKS)/model_timing
+
+# $(call compare_session,SIDE,REVISION,MODE,CORNER), with the model's file
+# name, less its extension, in the shell's stem
+compare_session = \
+    COMPARE_SIDE=$(1) COMPARE_MODE=$(3) CORNER=$(4) HANDOFF_DIR=$(COMPARE_FLAT)/$(2) \
+    COMPARE_OUT=$(COMPARE_DIR)/$(2)/$(3) FLOW_HOME=$(FLOW_HOME) \
+    MODEL_LIB=$(MODEL_VIEWS)/$(2)/$$stem.lib MODEL_SDC=$(MODEL_VIEWS)/$(2)/$$stem.sdc \
+    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/compare_models.tcl \
+    > $(COMPARE_DIR)/$(2)/$(3)/$(4).$(1).log 2>&1 \
+    || { tail -n 20 $(COMPARE_DIR)/$(2)/$(3)/$(4).$(1).log; false; }
+
+.PHONY: compare-models
+compare-models:
+	@set -o pipefail; status=0; \
+	for revision in $(COMPARE_REVISIONS); do for mode in $(COMPARE_MODES); do for corner in $(COMPARE_CORNERS); do \
+	    mkdir -p $(COMPARE_DIR)/$$revision/$$mode; \
+	    rm -f $(COMPARE_DIR)/$$revision/$$mode/$$corner.*.summary.rpt; \
+	    stem=rowan_dm_$$([ $$mode = shift ] && echo shift_)$$(echo $$corner | tr A-Z a-z); \
+	    $(call compare_session,model,$$revision,$$mode,$$corner) || { status=1; continue; }; \
+	    $(call compare_session,flat,$$revision,$$mode,$$corner) || { status=1; continue; }; \
+	    $(PYTHON) scripts/compare_models.py --title "$$revision $$mode $$corner" \
+	        --flat $(COMPARE_DIR)/$$revision/$$mode/$$corner.flat.summary.rpt \
+	        --model $(COMPARE_DIR)/$$revision/$$mode/$$corner.model.summary.rpt \
+	        | tee $(COMPARE_DIR)/$$revision/$$mode/$$corner.compare.rpt || status=1; \
+	done; done; done; exit $$status
+
+# The base SS model with the late arc of fec_ready 20 ps slow, for the
+# failing case: MODEL_VIEWS=$(CHECKS)/cases/models COMPARE_REVISIONS=base
+# COMPARE_MODES=func COMPARE_CORNERS=SS. The hand-off is read as it stands
+# and never remade from here, since that would remake the layouts.
+.PHONY: model-slow-arc
+model-slow-arc:
+	@mkdir -p $(CHECKS)/cases/models/base
+	@$(PYTHON) tests/cases/model_slow_arc.py --pin fec_ready --delay 20 \
+	    $(COMPARE_FLAT)/base/rowan_dm_ss.lib $(CHECKS)/cases/models/base/rowan_dm_ss.lib
+	@cp $(COMPARE_FLAT)/base/rowan_dm_ss.sdc $(CHECKS)/cases/models/base/rowan_dm_ss.sdc
+
 # A top tree built with no plan for the partitions' own delay, for the
 # failing case: FLAT_DATABASE_rowan_dm=$(CHECKS)/cases/rowan_dm_plain_tree.odb
 $(CHECKS)/cases/rowan_dm_plain_tree.odb: build/rowan_dm/3_place.odb tests/cases/clock_plain_top_tree.tcl

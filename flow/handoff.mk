@@ -6,6 +6,10 @@ HANDOFF           := $(BUILD)/handoff
 HANDOFF_REVISIONS := base revb
 HANDOFF_SCRIPTS   := flow/lib/run_handoff.tcl flow/lib/common.tcl
 HANDOFF_MODEL_SDC := $(HANDOFF)/rowan_dm.model.sdc
+HANDOFF_WORK      := $(HANDOFF)/work
+
+# Scan shift is timed at the setup and hold corners only.
+SHIFT_CORNERS := ss ff
 
 # ----------------------------------------------------------------------------
 # Sources of each revision
@@ -28,9 +32,18 @@ handoff_views     = $(foreach block,$(PARTITIONS),$(block) $(HANDOFF_DIR_$(1)_$(
 handoff_lefs      = $(foreach block,$(PARTITIONS),$(HANDOFF_DIR_$(1)_$(block))/views/$(block).lef)
 handoff_libraries = $(foreach block,$(PARTITIONS),$(HANDOFF_DIR_$(1)_$(block))/views/$(block)_$(2).lib)
 
-HANDOFF_FILES := rowan_dm.gds rowan_dm.lef $(foreach corner,$(CORNERS),rowan_dm_$(corner).lib) \
+HANDOFF_FILES := rowan_dm.gds rowan_dm.lef \
+                 $(foreach corner,$(CORNERS),rowan_dm_$(corner).lib rowan_dm_$(corner).sdc) \
+                 $(foreach corner,$(SHIFT_CORNERS),rowan_dm_shift_$(corner).lib rowan_dm_shift_$(corner).sdc) \
                  $(foreach level,$(LAYOUT_LEVELS),$(level).v $(level).spef) \
                  rowan_dm.func.sdc rowan_dm.shift.sdc
+
+# Shift views of the partitions, for the top's shift models
+handoff_shift_views = $(foreach block,$(PARTITIONS),$(block) $(HANDOFF_WORK)/$(1)/shift_views)
+handoff_shift_libraries = $(foreach block,$(PARTITIONS),$(HANDOFF_WORK)/$(1)/shift_views/$(block)_$(2).lib)
+
+# Netlists and parasitics of the flat bank of a revision
+handoff_flat = $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/$(1)/$(level).v $(HANDOFF)/$(1)/$(level).spef)
 
 # One view in one session: revision, log name, then the session's settings.
 define run_handoff
@@ -49,6 +62,10 @@ endef
 # As for the partitions, the driving cell is left out, because the model
 # would count it into every input arc.
 $(HANDOFF_MODEL_SDC): $(SDC_rowan_dm)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_WORK)/%.model.shift.sdc: constraints/%.shift.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -72,6 +89,45 @@ $(HANDOFF)/$(1)/rowan_dm_$(corner).lib: $(HANDOFF_DIR_$(1)_rowan_dm)/5_route.odb
     flow/rowan_dm/setup.tcl $(SIGNOFF_HOME)/sdc.tcl
 $(call run_handoff,$(1),liberty_$(corner),VIEW=liberty CORNER=$(corner) SDC=$(HANDOFF_MODEL_SDC) LEVEL=rowan_dm \
     BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) PARTITION_VIEWS='$(call handoff_views,$(1))')
+)
+
+# Shift mode, scan_en at 1, opens the engine clock gates and joins the
+# chains, so the func views cannot time scan_in and scan_out. The partitions
+# get shift views of their own, and the top's shift models read them.
+$(foreach corner,$(SHIFT_CORNERS),
+$(foreach block,$(PARTITIONS),
+$(HANDOFF_WORK)/$(1)/shift_views/$(block)_$(corner).lib: $(HANDOFF_DIR_$(1)_$(block))/5_route.odb \
+    $(HANDOFF_WORK)/$(block).model.shift.sdc $(HANDOFF_SCRIPTS) flow/$(block)/setup.tcl $(SIGNOFF_HOME)/sdc.tcl
+$(call run_handoff,$(1),shift_$(block)_$(corner),VIEW=liberty CORNER=$(corner) SDC=$(HANDOFF_WORK)/$(block).model.shift.sdc \
+    LEVEL=$(block) BUILD_DIR=$(HANDOFF_DIR_$(1)_$(block)))
+)
+
+$(HANDOFF)/$(1)/rowan_dm_shift_$(corner).lib: $(HANDOFF_DIR_$(1)_rowan_dm)/5_route.odb \
+    $(HANDOFF_WORK)/rowan_dm.model.shift.sdc $(HANDOFF_WORK)/$(1)/shift_views/lefs.done \
+    $(call handoff_shift_libraries,$(1),$(corner)) $(HANDOFF_SCRIPTS) flow/rowan_dm/setup.tcl $(SIGNOFF_HOME)/sdc.tcl
+$(call run_handoff,$(1),liberty_shift_$(corner),VIEW=liberty CORNER=$(corner) SDC=$(HANDOFF_WORK)/rowan_dm.model.shift.sdc \
+    LEVEL=rowan_dm LIBRARY=rowan_dm_shift_$(corner) BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) \
+    PARTITION_VIEWS='$(call handoff_shift_views,$(1))')
+)
+
+$(HANDOFF_WORK)/$(1)/shift_views/lefs.done: $(call handoff_lefs,$(1))
+	@mkdir -p $$(@D)
+	cp $$^ $$(@D)
+	touch $$@
+
+# Constraints that go with each model, from the flat bank of the revision
+$(foreach corner,$(CORNERS),
+$(HANDOFF)/$(1)/rowan_dm_$(corner).sdc: constraints/rowan_dm.func.sdc $(call handoff_flat,$(1)) \
+    $(HANDOFF_SCRIPTS) $(SIGNOFF_HOME)/sdc.tcl
+$(call run_handoff,$(1),constraints_$(corner),VIEW=constraints CORNER=$(corner) SDC=constraints/rowan_dm.func.sdc \
+    LEVEL=rowan_dm BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) HANDOFF_NETLISTS=$(HANDOFF)/$(1))
+)
+
+$(foreach corner,$(SHIFT_CORNERS),
+$(HANDOFF)/$(1)/rowan_dm_shift_$(corner).sdc: constraints/rowan_dm.shift.sdc $(call handoff_flat,$(1)) \
+    $(HANDOFF_SCRIPTS) $(SIGNOFF_HOME)/sdc.tcl
+$(call run_handoff,$(1),constraints_shift_$(corner),VIEW=constraints CORNER=$(corner) SDC=constraints/rowan_dm.shift.sdc \
+    LEVEL=rowan_dm BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) HANDOFF_NETLISTS=$(HANDOFF)/$(1))
 )
 
 $(foreach level,$(LAYOUT_LEVELS),

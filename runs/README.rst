@@ -151,3 +151,11 @@ hub to top port, hold                    -3.2 ps at SS, -1.5 ps at FF
 Port budgets count from the register nearest the mean clock arrival, which
 on the views is chosen among the top's own registers and in the flat run
 among all of the bank's, so only the port rows differ.
+
+M1 ran ``make compare-models`` at commit 33e474f with the hand-off flow of
+the commit that follows it, on the layouts of C4 (record m1_model_compare).
+It times every port of the bank on the hand-off models under their
+constraints files and flat on the routed bank, in both modes of both
+revisions at SS and FF. Every port agreed within the 3 ps tolerance, and the
+largest difference was 2.3 ps (scan_in[52], setup, shift, FF). The
+integration notes give the table in section 3.

@@ -36,7 +36,164 @@ if {$view eq "liberty"} {
   set_propagated_clock [all_clocks]
   set_wire_values
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  write_timing_model -library_name ${level}_$corner -cell_name $level $output
+  set library ${level}_$corner
+  if {[info exists ::env(LIBRARY)] && $::env(LIBRARY) ne ""} {
+    set library $::env(LIBRARY)
+  }
+  write_timing_model -library_name $library -cell_name $level $output
+  exit
+}
+
+# Constraints of the timing model
+# Measured on the flat bank of the hand-off's netlists and parasitics. The
+# budgets count from the register nearest the mean clock arrival, which the
+# model cannot see, and its arcs hold the bank's own tree, which a bound with
+# -ignore_clock_latency cannot leave out there. Both are moved to the pin.
+if {$view eq "constraints"} {
+  set corner   $::env(CORNER)
+  set source   $::env(SDC)
+  set netlists $::env(HANDOFF_NETLISTS)
+  set block_views {}
+  set macro_masters {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64}
+  read_timing $corner
+  foreach netlist_level {dm_cluster dm_hub rowan_dm} {
+    read_verilog $netlists/$netlist_level.v
+  }
+  link_design -hier rowan_dm
+  read_spef $netlists/rowan_dm.spef
+  foreach {instance block} {u_cluster0 dm_cluster u_cluster1 dm_cluster u_cluster2 dm_cluster u_cluster3 dm_cluster u_hub dm_hub} {
+    read_spef -path $instance $netlists/$block.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $source
+  set_propagated_clock [all_clocks]
+
+  # Memories get 10% each way, as in the partitions' own constraints.
+  set memory_cells [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeregfile_128x64}]
+  set_timing_derate -early 0.90 -cell_delay $memory_cells
+  set_timing_derate -late  1.10 -cell_delay $memory_cells
+
+  # Early and late rise arrival of the clock at a register pin
+  proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+      error "handoff: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [list $clock $early $late]
+  }
+
+  # The same from the bank's clock pin, which the model's arcs start at. The
+  # port itself reports the clock's source, before the driving cell, so the
+  # first load of its net stands for it.
+  proc tree_latency {pin} {
+    lassign [clock_arrival $pin] clock early late
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set load [lindex [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"] 0]
+    lassign [clock_arrival $load] - source_early source_late
+    return [list $clock [expr {$early - $source_early}] [expr {$late - $source_late}]]
+  }
+
+  proc register_clock_pin {pin} {
+    foreach other [get_pins -of_objects [$pin instance]] {
+      if {[sta::is_clock $other]} {
+        return $other
+      }
+    }
+    error "handoff: [get_full_name $pin] is on no clocked register"
+  }
+
+  proc format_ps {value} {
+    return [format %.1f $value]
+  }
+
+  set in [open $source]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out [open $output w]
+  set rule [string repeat - 76]
+  set description [expr {[string match *shift* $source] ? "scan shift" : "functional mode"}]
+  puts $out "# $rule"
+  puts $out "# [file tail $output] : bank timing model, $description, [string toupper $corner]"
+  puts $out "# $rule"
+
+  # The source banner stays out.
+  set body [lrange $lines 3 end]
+  set budget_clocks {}
+  foreach line $body {
+    if {[regexp {^source .*/sdc\.tcl$} $line]} {
+      continue
+    }
+
+    # Budget clocks
+    if {[regexp {^set (\w+)\s+\[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+      set reference [lindex [at_mean_arrival $clock] end]
+      lassign [clock_arrival $reference] - early late
+      dict set budget_clocks $name $clock
+      puts $out "# $clock reaches [get_full_name $reference], the register nearest the mean,"
+      puts $out "# [format_ps $early] ps early and [format_ps $late] ps late."
+      puts $out "set ${name}_clock $clock"
+      puts $out "set ${name}_early [format_ps $early]"
+      puts $out "set ${name}_late  [format_ps $late]"
+      continue
+    }
+
+    # Port budgets, moved from the register to the pin
+    if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} $line \
+           -> command name side budget ports]} {
+      if {![dict exists $budget_clocks $name]} {
+        error "handoff: no budget clock named $name"
+      }
+      if {$command eq "set_input_delay"} {
+        set shift [expr {$side eq "max" ? "+ \$${name}_late" : "+ \$${name}_early"}]
+      } else {
+        set shift [expr {$side eq "max" ? "- \$${name}_early" : "- \$${name}_late"}]
+      }
+      puts $out [format "%-16s -clock \$%s -%s \[expr {%s %s}\] %s" $command ${name}_clock $side $budget $shift $ports]
+      continue
+    }
+
+    # Bounds that leave out the clock latency, one port at a time
+    if {[regexp {^set_max_delay (\S+) -ignore_clock_latency -(from|to) \[get_ports (.*)\]$} $line \
+           -> bound direction pattern]} {
+      set pattern [string trim $pattern "{}"]
+      puts $out "# Each bound moved by the latency of the register at the far end, at [string toupper $corner]"
+      foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+        set port [get_ports $name]
+        if {$direction eq "from"} {
+          set worst {}
+          foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+            lassign [tree_latency [register_clock_pin [$end pin]]] clock early late
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {
+              dict set worst $clock [list $slack $early]
+            }
+          }
+          if {[dict size $worst] == 0} {
+            error "handoff: no bounded path from $name"
+          }
+          dict for {clock found} $worst {
+            puts $out [format "set_max_delay %s -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_clocks %s\]" \
+              [format_ps [expr {$bound - [lindex $found 1]}]] $name $clock]
+          }
+        } else {
+          set end [lindex [find_timing_paths -to $port -path_delay max] 0]
+          if {$end eq ""} {
+            error "handoff: no bounded path to $name"
+          }
+          lassign [tree_latency [register_clock_pin [$end startpoint]]] clock early late
+          puts $out [format "set_max_delay %s -ignore_clock_latency -to \[get_ports {%s}\]" \
+            [format_ps [expr {$bound + $late}]] $name]
+        }
+      }
+      continue
+    }
+
+    if {[regexp {at_mean_arrival|-ignore_clock_latency.*get_ports} $line]} {
+      error "handoff: cannot carry this line to the model: $line"
+    }
+    puts $out $line
+  }
+  close $out
   exit
 }
 

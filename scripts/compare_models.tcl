@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# compare_models.tcl : port slack of the bank, on its model or flat
+# ----------------------------------------------------------------------------
+
+set side     $::env(COMPARE_SIDE)
+set mode     $::env(COMPARE_MODE)
+set corner   $::env(CORNER)
+set handoff  $::env(HANDOFF_DIR)
+set out_dir  $::env(COMPARE_OUT)
+set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set summary  $out_dir/$corner.$side.summary.rpt
+set report   $out_dir/$corner.$side.paths.rpt
+
+set_thread_count 4
+file mkdir $out_dir
+file delete $summary $report
+suppress_message STA 1212
+
+proc summary_line {text} {
+  global summary
+  set out [open $summary a]
+  puts $out $text
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+foreach vt {L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] 0]
+  }
+  read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
+}
+foreach memory {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64} {
+  read_liberty $lib_dir/$memory.lib
+}
+
+# ----------------------------------------------------------------------------
+# Model: the bank as one Liberty cell in a netlist of its own
+# ----------------------------------------------------------------------------
+
+if {$side eq "model"} {
+  read_liberty $::env(MODEL_LIB)
+
+  # The wrapper takes the ports of the bank's own netlist.
+  set in [open $handoff/rowan_dm.v]
+  set declarations {}
+  set ports {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+      lappend declarations [string trim $line]
+      lappend ports $name
+    } elseif {[llength $declarations] > 0} {
+      break
+    }
+  }
+  close $in
+  if {[llength $ports] == 0} {
+    error "compare_models: no ports in $handoff/rowan_dm.v"
+  }
+  set wrapper $out_dir/rowan_dm_model.v
+  set out [open $wrapper w]
+  puts $out "module rowan_dm_model ([join $ports {, }]);"
+  foreach declaration $declarations {
+    puts $out "  $declaration"
+  }
+  puts $out "  rowan_dm u_bank ([join [lmap port $ports {string cat .$port ($port)}] {, }]);"
+  puts $out "endmodule"
+  close $out
+
+  read_verilog $wrapper
+  link_design rowan_dm_model
+  read_sdc $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Flat: the routed bank, as in the flat timing check
+# ----------------------------------------------------------------------------
+
+if {$side eq "flat"} {
+  foreach level {dm_cluster dm_hub rowan_dm} {
+    read_verilog $handoff/$level.v
+  }
+  link_design -hier rowan_dm
+  read_spef $handoff/rowan_dm.spef
+  foreach {instance level} {u_cluster0 dm_cluster u_cluster1 dm_cluster u_cluster2 dm_cluster u_cluster3 dm_cluster u_hub dm_hub} {
+    read_spef -path $instance $handoff/$level.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/rowan_dm.$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  set memory_cells [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeregfile_128x64}]
+  set_timing_derate -early 0.90 -cell_delay $memory_cells
+  set_timing_derate -late  1.10 -cell_delay $memory_cells
+}
+
+if {$side ni {model flat}} {
+  error "compare_models: no side named $side"
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack at every port
+# ----------------------------------------------------------------------------
+
+# Clock pins and the constant scan_en are left out. The common clock path
+# credit of each worst path goes beside its slack, since only the flat bank
+# has a tree that the reference register shares.
+summary_line "$side timing at $corner, $mode mode, [file tail $handoff]"
+summary_line [format "%-6s %-20s %9s %7s  %s" check port slack crpr path]
+set side_name {max setup min hold}
+set inputs [lmap port [all_inputs] {get_full_name $port}]
+set names [concat $inputs [lmap port [all_outputs] {get_full_name $port}]]
+foreach name [lsort -dictionary $names] {
+  if {$name in {clk reg_clk scan_en}} {
+    continue
+  }
+  set port [get_ports $name]
+  set direction [expr {$name in $inputs ? "-from" : "-to"}]
+  foreach delay {max min} {
+    set ends [find_timing_paths $direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set worst {}
+    foreach end $ends {
+      if {$worst eq "" || [$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      summary_line [format "%-6s %-20s %9s %7s  no constrained path" [dict get $side_name $delay] $name - -]
+      continue
+    }
+    summary_line [format "%-6s %-20s %9.1f %7.1f  %s -> %s" [dict get $side_name $delay] $name \
+      [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui [$worst check_crpr]] \
+      [get_full_name [$worst startpoint]] [get_full_name [$worst pin]]]
+  }
+}
+
+# Paths of a few ports of every group, for reading
+foreach pattern {fec_valid fec_ready syn_valid reg_req reg_ack rst_n reg_rst_n scan_in[0] scan_out[0] scan_in[55] scan_out[55]} {
+  set port [get_ports $pattern]
+  set direction [expr {$pattern in $inputs ? "-from" : "-to"}]
+  foreach delay {max min} {
+    tee -file $report -append [list report_checks $direction $port -path_delay $delay \
+      -format full_clock_expanded -fields {slew cap} -digits 1]
+  }
+}
+
+summary_line "compare_models: $corner $side done"
