@@ -23,52 +23,21 @@
     "sync": true
   },
   "bench": {
-    "top": "rowan_dm_tb",
+    "top": "dm_hub_bench_tb",
     "files": [
-      "rtl/dm_clock_gate.sv",
-      "rtl/dm_cluster.sv",
-      "rtl/dm_comp_table.sv",
-      "rtl/dm_config.sv",
-      "rtl/dm_engine.sv",
-      "rtl/dm_engine_bit_fifo.sv",
-      "rtl/dm_engine_booth.sv",
-      "rtl/dm_engine_boundary.sv",
-      "rtl/dm_engine_precompute.sv",
-      "rtl/dm_engine_reciprocal.sv",
-      "rtl/dm_engine_renormalize.sv",
-      "rtl/dm_engine_shadow.sv",
-      "rtl/dm_engine_shift.sv",
-      "rtl/dm_payload_buffer.sv",
-      "rtl/dm_ram_64x21.sv",
-      "rtl/dm_ram_64x28.sv",
-      "rtl/dm_regport.sv",
-      "rtl/dm_regport_core_side.sv",
-      "rtl/dm_regport_reg_side.sv",
-      "rtl/dm_reset_sync.sv",
-      "rtl/dm_sequencer.sv",
-      "rtl/dm_sync.sv",
-      "rtl/rowan_dm.sv",
-      "tb/dm_model_pkg.sv",
-      "tb/dm_bench_pkg.sv",
-      "tb/dm_reg_master.sv",
-      "tb/rowan_dm_tb.sv"
+      "tests/hub/dm_hub_bench_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_hub",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=exhaust +seed=4",
-      "+test=oversize +seed=10",
-      "+test=backlog +seed=5",
-      "+test=starve +seed=11",
-      "+test=late +seed=12",
-      "+test=registers +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=port_reset +seed=8",
-      "+test=reg_reset +seed=9"
+      "+test=edges +seed=1",
+      "+test=credits +seed=2",
+      "+test=late +seed=3",
+      "+test=reset +seed=4",
+      "+test=random +seed=5",
+      "+test=credits +seed=6",
+      "+test=late +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

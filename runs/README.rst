@@ -72,10 +72,15 @@ B3     f68999c   dm_cluster              12 pass     .              26 of 30    
 B3     f68999c   dm_hub                  12 pass     .              24 of 30    19 of 20
 B4     33067f6   dm_hub, with its bench  12 and 7    100%, 100%     28 of 30    19 of 20
 B5     ae7ed51   dm_cluster, revision B  12 pass     .              26 of 30    20 of 20
+B6     0db0211   dm_hub, its own bench   8 pass      100%, 100%     28 of 30    19 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
-20 in control logic. The survivors that remain are listed, with the reason
+20 in control logic. From B6 on the hub's own bench is the hub's design bench,
+and B6 gives its figures alone, which are what a release counts. The bank's
+bench, now an extra bench of the hub, caught none of the hub bench's
+survivors. B6 also ran the hub's gatesim, power and IR checks on the layout
+of R25 with the new workload: 45.7 mW, drop 0.58% on VDD and 0.55% on VSS. The survivors that remain are listed, with the reason
 that no stimulus at the ports can show them, in the bench's README.
 
 3 Own checks

@@ -18,6 +18,8 @@ module dm_hub_bench_tb;
   localparam int  SIGN_HOLD      = 200;
   localparam time WATCHDOG       = 100us;
 
+  `include "tests/cases/workload.svh"
+
   string test_name = "edges";
   int    seed      = 1;
 
@@ -118,6 +120,7 @@ module dm_hub_bench_tb;
   bit           engines_held      = 1'b0;
   bit           engines_in_turn   = 1'b0;
   bit           fec_within_frames = 1'b0;
+  bit           workload_mix      = 1'b0;
   int           k_list [$];
 
   // Stream and frames since the last reset
@@ -164,6 +167,16 @@ module dm_hub_bench_tb;
   int           gain_choices [$];
   logic [63:0]  gain_history [$];
   int           gain_history_frame [$];
+
+  // Throughput window on syn_data
+  int           window_first      = -1;
+  int           window_last       = -1;
+  bit           window_open       = 1'b0;
+  int           window_start      = 0;
+  int           window_cycles     = 0;
+  int           window_beats      = 0;
+  realtime      window_from_ns;
+  realtime      window_to_ns;
 
   // Reset and credit watch
   bit           rst_last          = 1'b0;
@@ -361,8 +374,13 @@ module dm_hub_bench_tb;
       end
 
       if (!descriptor_pending && frames_to_issue > 0) begin
-        pending_subcarrier = $urandom_range(0, 7);
-        pending_entry      = 8 * pending_subcarrier + $urandom_range(0, 7);
+        if (workload_mix) begin
+          pending_subcarrier = WORKLOAD_SCHEDULE[frames_issued % WORKLOAD_SCHEDULE_LENGTH];
+          pending_entry      = 8 * pending_subcarrier + WORKLOAD_STEP[pending_subcarrier];
+        end else begin
+          pending_subcarrier = $urandom_range(0, 7);
+          pending_entry      = 8 * pending_subcarrier + $urandom_range(0, 7);
+        end
         pending_k          = next_k(stream_position);
         descriptor_pending = 1'b1;
         stream_chosen_end  = stream_position + pending_k + AMPLITUDES;
@@ -398,10 +416,43 @@ module dm_hub_bench_tb;
   // Cluster links
   // ==========================================================================
 
+  // Amplitudes in random order with the counts of the subcarrier's entry
+  function automatic logic [255:0] composed_amplitudes(int subcarrier);
+    int           order [AMPLITUDES];
+    int           place;
+    int           other;
+    int           swap;
+    logic [255:0] amplitudes;
+
+    place = 0;
+    for (int amplitude = 0; amplitude < 4; amplitude++) begin
+      repeat (WORKLOAD_COUNTS[subcarrier][amplitude]) begin
+        order[place] = amplitude;
+        place++;
+      end
+    end
+
+    for (int index = AMPLITUDES - 1; index > 0; index--) begin
+      other        = $urandom_range(0, index);
+      swap         = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+
+    for (int index = 0; index < AMPLITUDES; index++) begin
+      amplitudes[2*index +: 2] = 2'(order[index]);
+    end
+    return amplitudes;
+  endfunction
+
   function automatic void frame_received(int engine);
     int frame;
     frame = receiving[engine];
-    frame_amplitudes[frame] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    if (workload_mix) begin
+      frame_amplitudes[frame] = composed_amplitudes(frame_subcarrier[frame]);
+    end else begin
+      frame_amplitudes[frame] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
     ready_frames[engine].push_back(frame);
     receiving[engine] = -1;
     frames_received[engine]++;
@@ -635,6 +686,21 @@ module dm_hub_bench_tb;
     end
     beats_checked++;
 
+    // Window from the first beat of one frame to the first beat of another
+    if (beat_out == 0 && frame == window_first) begin
+      window_open    = 1'b1;
+      window_start   = cycle;
+      window_from_ns = $realtime;
+    end
+    if (beat_out == 0 && frame == window_last && window_open) begin
+      window_open    = 1'b0;
+      window_cycles  = cycle - window_start;
+      window_to_ns   = $realtime;
+    end
+    if (window_open) begin
+      window_beats++;
+    end
+
     beat_out++;
     if (beat_out == 8) begin
       frames_held[engine_of(frame)]--;
@@ -658,6 +724,9 @@ module dm_hub_bench_tb;
         end
         if (seq_done !== 1'b0) begin
           fail("seq_done without an output beat");
+        end
+        if (window_open) begin
+          fail($sformatf("syn_valid low %0d beats into the steady-state window", window_beats));
         end
       end
     end
@@ -874,6 +943,36 @@ module dm_hub_bench_tb;
     drain("gain corners");
   endtask
 
+  // The bank's workload at full rate, with input and descriptors offered in
+  // every cycle and every engine giving one amplitude a cycle
+  task automatic run_workload();
+    logic [63:0] gains;
+    real         levels_per_cycle;
+
+    for (int subcarrier = 0; subcarrier < 8; subcarrier++) begin
+      gains[8*subcarrier +: 8] = 8'(WORKLOAD_GAIN[subcarrier]);
+    end
+    set_gains(gains);
+
+    workload_mix = 1'b1;
+    k_fixed      = WORKLOAD_K;
+    credit_watch = 1'b1;
+    window_first = WORKLOAD_WARMUP;
+    window_last  = WORKLOAD_WARMUP + WORKLOAD_WINDOW;
+    traffic(WORKLOAD_FRAMES, 100, 100, 0);
+    drain("workload");
+    credit_watch = 1'b0;
+    k_fixed      = -1;
+    workload_mix = 1'b0;
+
+    levels_per_cycle = real'(16 * window_beats) / real'(window_cycles);
+    $display("workload: frames %0d to %0d, %0d beats in %0d cycles, %0d frames waited on a credit alone",
+             window_first, window_last, window_beats, window_cycles, credit_frames);
+    $display("FIGURE levels_per_cycle %.3f", levels_per_cycle);
+    $display("FIGURE workload_from_ns %.3f", window_from_ns);
+    $display("FIGURE workload_to_ns %.3f", window_to_ns);
+  endtask
+
   // Sparse input, sparse descriptors, random stalls
   task automatic run_random();
     set_gains(telling_gains());
@@ -910,12 +1009,13 @@ module dm_hub_bench_tb;
     rst = 1'b0;
 
     case (test_name)
-      "edges":   run_edges();
-      "credits": run_credits();
-      "late":    run_late();
-      "reset":   run_reset();
-      "random":  run_random();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "edges":    run_edges();
+      "credits":  run_credits();
+      "late":     run_late();
+      "reset":    run_reset();
+      "random":   run_random();
+      "workload": run_workload();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("test %s, seed %0d: %0d link words, %0d beats, %0d frames, at most %0d frames an engine, %0d sign holds, %0d resets in traffic",
