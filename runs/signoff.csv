@@ -34,7 +34,7 @@ dm_hub,excepted_endpoints,0
 dm_hub,exceptions,2
 dm_hub,hold_slack_ns,0.008433
 dm_hub,period_ns,1.111
-dm_hub,power_mw,42.7806
+dm_hub,power_mw,45.7101
 dm_hub,setup_slack_ns,0.125545
 dm_hub,synth_cells,16389
 dm_hub,timed_endpoints,21058
