@@ -27,6 +27,8 @@ dm_cluster_revb,synth_cells,30343
 dm_cluster_revb,timed_endpoints,8846
 dm_cluster_revb,wire_length_um,132034
 dm_hub,bench_levels_per_cycle,16
+dm_hub,bench_workload_from_ns,406.071
+dm_hub,bench_workload_to_ns,974.903
 dm_hub,cell_area_um2,3339.64
 dm_hub,core_area_um2,7881.18
 dm_hub,die_area_um2,8269.35
@@ -48,7 +50,7 @@ rowan_dm,exceptions,18
 rowan_dm,hold_slack_ns,0.012288
 rowan_dm,max_delays_ns,1.111
 rowan_dm,period_ns,1.111
-rowan_dm,power_mw,136.328
+rowan_dm,power_mw,139.258
 rowan_dm,setup_slack_ns,0.142371
 rowan_dm,synth_cells,8324
 rowan_dm,timed_endpoints,7440
@@ -62,7 +64,7 @@ rowan_dm_revb,exceptions,18
 rowan_dm_revb,hold_slack_ns,0.012288
 rowan_dm_revb,max_delays_ns,1.111
 rowan_dm_revb,period_ns,1.111
-rowan_dm_revb,power_mw,136.49
+rowan_dm_revb,power_mw,139.42
 rowan_dm_revb,setup_slack_ns,0.142371
 rowan_dm_revb,synth_cells,8324
 rowan_dm_revb,timed_endpoints,7440
