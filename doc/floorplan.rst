@@ -343,17 +343,17 @@ signal but the few vertical links, so the finer pitch costs no routing.
 
 The table gives the cluster's worst static drop with the sign-off's feed
 points after each step, against the 1% limit. Each run loads every memory with
-2.55 mW (section 7.1 gives the reason).
+2.55 mW (section 7 gives the reason).
 
-===========================  ==========  ================  ==================
-Run and change               Rail        Drop              Worst instance
-===========================  ==========  ================  ==================
-R06, core straps, M7 10.8    VDD         2.39%, 16.7 mV    east payload buffer
-R11, memory M5 1.35, M7 10.8 VSS         1.83%, 12.8 mV    east payload buffer
-R12, memory M5 1.35, M7 5.4  VDD         1.02%, 7.1 mV     composition table
-R13, memory M5 0.96, M7 5.4  VDD         0.86%, 5.99 mV    composition table
-R13, memory M5 0.96, M7 5.4  VSS         0.59%, 4.12 mV    composition table
-===========================  ==========  ================  ==================
+============================  ==========  ================  ===================
+Run and change                Rail        Drop              Worst instance
+============================  ==========  ================  ===================
+R06, core straps, M7 10.8     VDD         2.39%, 16.7 mV    east payload buffer
+R11, memory M5 1.35, M7 10.8  VSS         1.83%, 12.8 mV    east payload buffer
+R12, memory M5 1.35, M7 5.4   VDD         1.02%, 7.1 mV     composition table
+R13, memory M5 0.96, M7 5.4   VDD         0.86%, 5.99 mV    composition table
+R13, memory M5 0.96, M7 5.4   VSS         0.59%, 4.12 mV    composition table
+============================  ==========  ================  ===================
 
 8 Clock structure
 =================
