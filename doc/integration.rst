@@ -222,20 +222,21 @@ its input inverted when n is odd. Chain i runs from scan_in[i] to scan_out[i].
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 each partition, fed where the top's M7 straps land on its M6 straps, and 2% at
 the top, fed on the M9 straps. The table gives the power in the sustained
-workload at TT (0.7 V) and the worst drop of each level, from runs R24 to R26
-and R29. The current is the same on VDD and VSS.
+workload at TT (0.7 V) and the worst drop of each level, from runs R33 to R35
+and R37 of release 1.0. The current is the same on VDD and VSS.
 
 =================  ============  =============  =============  =============
 Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
 =================  ============  =============  =============  =============
 dm_cluster         22.6          32.3           0.85%          0.59%
-dm_hub             42.8          61.1           0.58%          0.55%
-rowan_dm, base     136.3         194.8          1.76%          1.44%
-rowan_dm, rev. B   136.5         195.0          1.76%          1.44%
+dm_hub             45.7          65.3           0.58%          0.55%
+rowan_dm, base     139.3         198.9          1.88%          1.54%
+rowan_dm, rev. B   139.4         199.2          1.88%          1.54%
 =================  ============  =============  =============  =============
 
-The bank's figure holds the four clusters and the hub (133.3 mW) and the top's
-own logic (3.0 mW). The IR runs load each 64x21 and 64x28 memory with
+The bank's figure holds the four clusters and the hub (136.3 mW) and the top's
+own logic (3.0 mW). The cluster's figure is that of the bank's workload, and
+the hub's that of its own bench's full-rate workload. The IR runs load each 64x21 and 64x28 memory with
 2.55 mW and each 128x64 memory with 8.47 mW, its own Liberty power plus the
 1.2 mW or 3.5 mW of the requirements, so the drops bound those at the
 requirements' figures (Rowan-DM floorplan, clocks and power, section 7).

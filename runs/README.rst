@@ -51,6 +51,14 @@ R27    dm_cluster  sign-off, B  575695b   +30.5     0        +10.7     .        
 R28    dm_cluster  sign-off, B  4d05066   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
 R29    rowan_dm    sign-off, B  4d05066   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
 D1     all three   drc, seeds   07ba5b7   .         .        .         .         0       .          r24_clean_signoff
+R30    dm_cluster  release      33e474f   +30.5     0        +11.0     .         0       7,827      r30_release
+R31    dm_cluster  release, B   33e474f   +30.5     0        +10.7     .         0       7,827      r30_release
+R32    dm_hub      sign-off     cc859e8   +125.5    0        +8.4      .         0       7,881      r30_release
+R33    dm_cluster  release      51aec3a   +30.5     0        +11.0     .         0       7,827      r30_release
+R34    dm_hub      release      51aec3a   +125.5    0        +8.4      .         0       7,881      r30_release
+R35    rowan_dm    release      51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
+R36    dm_cluster  release, B   51aec3a   +30.5     0        +10.7     .         0       7,827      r30_release
+R37    rowan_dm    release, B   51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -164,3 +172,9 @@ constraints files and flat on the routed bank, in both modes of both
 revisions at SS and FF. Every port agreed within the 3 ps tolerance, and the
 largest difference was 2.3 ps (scan_in[52], setup, shift, FF). The
 integration notes give the table in section 3.
+
+C6, C7 and M2 ran inside the release pass of commit 51aec3a (record
+r30_release) on the release databases, which are byte for byte the layouts
+of C4. ``make checks`` (C6) passed all five checks with the figures of C4,
+``make compare-views`` (C7) gave the rows of C5, and ``make compare-models``
+(M2) passed in all eight runs with the largest difference 2.3 ps, as in M1.
