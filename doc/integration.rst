@@ -5,7 +5,7 @@ Rowan-DM integration notes
 Rowan-DM is delivered as one hard block for the transmit DSP, which places 40
 of them along its subcarrier spine. These notes give what chip integration
 needs beyond the interface document (Rowan-DM interface and behaviour) and the
-specification (Rowan-DM specification, Rowan-DM floorplan).
+specification (Rowan-DM specification; Rowan-DM floorplan, clocks and power).
 
 1 Views
 =======
@@ -67,7 +67,7 @@ constraints with shift views of both partitions, and scan_in and scan_out
 must be timed on them.
 
 The partitions' views, from which the top is timed and its models are made,
-were compared (``make compare-views``, run C5). Every path between a
+were compared (``make compare-views``, runs C5 and C7 of release 1.0). Every path between a
 partition and another partition or the top's registers has the same slack on
 the views as flat, within 0.7 ps. The paths between the hub and the top's
 ports differ by up to 18.8 ps at SS, because their budgets count from the
@@ -82,10 +82,11 @@ The block is a 3:1 rectangle of 489.888 x 163.350 um, long side east-west, as
 the floorplan document derives in section 5. Signals use M1 to M7. M8 and M9
 carry only the supply mesh.
 
-The following table gives the signal pins by group, from the routed top of
-run R26 (scripts/pin_groups.py on its final DEF). Spans give the first and
-last pin centre along the edge, from the south-west corner of the die. Both
-revisions have the same pins.
+The following table gives the signal pins by group, from the final DEF of
+run R26, whose layout release 1.0 rebuilt byte for byte, as
+scripts/pin_groups.py reads it. Spans give the first and last pin centre
+along the edge, from the south-west corner of the die. Both revisions have
+the same pins.
 
 =====================================  =====  ======  =====  ======================
 Pins                                   Count  Edge    Layer  Span (um)
@@ -150,7 +151,8 @@ clk and reg_clk are unrelated, and the block holds every crossing between them
 internally.
 
 The models under their constraints files were compared with the flat bank
-(``make compare-models``, run M1). Each port's worst setup and hold slack at
+(``make compare-models``, run M1, and M2 of release 1.0 with the same
+figures). Each port's worst setup and hold slack at
 SS and FF is taken in both modes of both revisions, once on the model in a
 netlist that holds only the bank, and once on the routed bank from the
 hand-off's netlists and parasitics under the bank's own constraints. A port
