@@ -77,8 +77,8 @@ Models against flat, every port          3 ps                2.3 ps at most     
   above (Rowan-DM floorplan, clocks and power, section 7).
 - Sign-off's DRC deck checks a drawn share of each die's 10 um windows (36
   of 90 for the cluster, 36 of 100 for the hub, 167 of 833 for the top).
-  Further draws (run D1) found no judged marker, and the other windows were
-  not checked.
+  Further draws (runs D1 and D2) found no judged marker, and the other
+  windows were not checked.
 - The three mutants that survive the hub's draw (a corner-turn write enable
   stuck at 1 in two slices and a slot released at the fourth word) change
   nothing at the hub's ports (Rowan-DM testbench, sections 6 and 7).

@@ -59,6 +59,7 @@ R34    dm_hub      release      51aec3a   +125.5    0        +8.4      .        
 R35    rowan_dm    release      51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
 R36    dm_cluster  release, B   51aec3a   +30.5     0        +10.7     .         0       7,827      r30_release
 R37    rowan_dm    release, B   51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
+D2     all three   drc, seeds   51aec3a   .         .        .         .         0       .          r30_release
 =====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the

@@ -141,7 +141,10 @@ and 0 moved cells.
 The DRC deck ran on its drawn share of windows at every level (36 of 90, 36
 of 100 and 167 of 833), and judges no marker in the rules that stock blocks
 break too (12,489 markers in 10 rules in the cluster, 13,316 in 11 in the
-hub, 119,233 in 15 at the top). The TT models were written and not compared.
+hub, 119,233 in 15 at the top). After the pass, run D2 drew other windows on the release layouts
+(``signoff run --only drc``, --seed 4 on dm_cluster and dm_hub, --seed 3 on
+rowan_dm), and each passed with no judged marker. The TT models were written
+and not compared.
 Power activity comes from runs without cell delays, so glitch power is left
 out.
 
