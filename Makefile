@@ -4,7 +4,14 @@
 
 SHELL        := /bin/bash
 PYTHON       := python3
-BUILD        := build
+
+# Speed grade: the 900 MHz grade of release 1.0 by default, GRADE=1ghz for
+# the 1 GHz one. A grade has its own sign-off configurations (NAME_1ghz),
+# design files, constraints and build folder, so both build side by side.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD        := build$(if $(GRADE),/$(GRADE))
+export GRADE
 FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF      := signoff
 SIGNOFF_HOME := /opt/signoff
@@ -38,7 +45,7 @@ endef
 FORCE:
 
 # The RTL of a level, as its design file lists it
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(GRADE_SUFFIX).json)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -47,17 +54,22 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 # The top keeps its partitions as black boxes. Their views come from layout.
 BLACK_BOXES_rowan_dm := dm_cluster dm_hub
 
+# Both grades synthesize at the 900 MHz constraints, so that the 1 GHz grade
+# lays out the released netlist. Synthesized at 1 GHz, the cluster grew 7% in
+# area and would start at 57% in the released outline instead of 54%.
+$(foreach level,$(LEVELS),$(eval SYNTH_SDC_$(level) := constraints/$(level).func.sdc))
+
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
 # $(call synth_rules,LEVEL)
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	$$(call content_stamp,$(call design_files,$(1)) designs/$(1).json constraints/$(1).func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE))
+	$$(call content_stamp,$(call design_files,$(1)) designs/$(1)$(GRADE_SUFFIX).json $(SYNTH_SDC_$(1)) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha256
 	@printf '%s\n' $(call design_files,$(1)) > $(BUILD)/$(1)/synth/files.txt
 	@echo "synthesis of $(1)"
-	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$(BUILD)/$(1)/synth/files.txt,$(BLACK_BOXES_$(1))) \
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(SYNTH_SDC_$(1)),$(BUILD)/$(1)/synth/files.txt,$(BLACK_BOXES_$(1))) \
 	    || { tail -n 30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@$(PYTHON) tools/synth_summary.py $(BUILD)/$(1)/synth > $(BUILD)/$(1)/synth/summary.txt
 	@cat $(BUILD)/$(1)/synth/summary.txt
@@ -76,12 +88,12 @@ synth: synth-cluster synth-hub synth-top
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/rowan_dm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run signoff/rowan_dm$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
 # Revision B: the patched RTL against the model's revision B
 .PHONY: bench-revb
 bench-revb: revb-rtl
-	$(SIGNOFF) run signoff/rowan_dm_revb.toml --only lock,design,bench --out $(BUILD)/signoff/bench_revb -j $(THREADS)
+	$(SIGNOFF) run signoff/rowan_dm$(GRADE_SUFFIX)_revb.toml --only lock,design,bench --out $(BUILD)/signoff/bench_revb -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints on the synthesized netlists
@@ -89,11 +101,11 @@ bench-revb: revb-rtl
 
 .PHONY: early early-cluster early-hub early-top
 early-cluster: $(BUILD)/dm_cluster/synth/synth.v
-	$(SIGNOFF) run signoff/dm_cluster.toml --early $< -j $(THREADS)
+	$(SIGNOFF) run signoff/dm_cluster$(GRADE_SUFFIX).toml --early $< -j $(THREADS)
 early-hub: $(BUILD)/dm_hub/synth/synth.v
-	$(SIGNOFF) run signoff/dm_hub.toml --early $< -j $(THREADS)
+	$(SIGNOFF) run signoff/dm_hub$(GRADE_SUFFIX).toml --early $< -j $(THREADS)
 early-top: $(BUILD)/rowan_dm/synth/synth.v
-	$(SIGNOFF) run signoff/rowan_dm.toml --early $< -j $(THREADS)
+	$(SIGNOFF) run signoff/rowan_dm$(GRADE_SUFFIX).toml --early $< -j $(THREADS)
 early: early-cluster early-hub early-top
 
 # ----------------------------------------------------------------------------
@@ -121,7 +133,7 @@ equivalence-cluster: $(EQUIV_CLUSTER)/placed.v $(BUILD)/dm_cluster/synth/synth.v
 # The hub and the top are judged on their synthesized netlists.
 .PHONY: early-placed-cluster
 early-placed-cluster: place-dm_cluster
-	$(SIGNOFF) run signoff/dm_cluster.toml --early $(BUILD)/dm_cluster/3_place.def -j $(THREADS)
+	$(SIGNOFF) run signoff/dm_cluster$(GRADE_SUFFIX).toml --early $(BUILD)/dm_cluster/3_place.def -j $(THREADS)
 
 CI_STEPS := tools-check bench bench-revb synth early-hub early-top place-dm_cluster \
             early-placed-cluster equivalence-cluster check-floorplan-dm_cluster
@@ -152,8 +164,8 @@ ci:
 # and the comparisons of views and models with flat timing. Every step
 # runs even after a failure, and its time goes to the step report.
 SIGNOFF_STEPS := synth final-all views-dm_cluster views-dm_hub \
-                 signoff-dm_cluster signoff-dm_hub signoff-rowan_dm checks \
-                 eco equivalence-eco signoff-dm_cluster_revb signoff-rowan_dm_revb handoff \
+                 $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm)) checks \
+                 eco equivalence-eco $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)) handoff \
                  compare-views compare-models
 SIGNOFF_REPORT := $(BUILD)/signoff/steps.rpt
 
@@ -178,7 +190,8 @@ signoff:
 SIGNOFF_FLAGS   ?=
 RELEASE         ?=
 SIGNOFF_RUN     := $(SIGNOFF_FLAGS) $(if $(filter 1,$(RELEASE)),--release)
-SIGNOFF_CONFIGS := dm_cluster dm_hub rowan_dm dm_cluster_revb rowan_dm_revb
+SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm) \
+                   $(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_RUN)))
 
 .PHONY: release

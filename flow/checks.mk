@@ -11,7 +11,8 @@ PNR        ?= openroad
 PNR_FLAGS  ?= -no_init -no_splash -threads 4 -exit
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON     ?= python3
-CHECKS     := build/checks
+BUILD      ?= build
+CHECKS     := $(BUILD)/checks
 LEVEL_LIST := dm_cluster dm_hub rowan_dm
 
 # A layout or timing session that runs longer than this fails.
@@ -43,13 +44,13 @@ checks:
 # Layout of each level after chain stitching, odb or DEF. rowan_dm is
 # simulated with both partitions linked in. SCAN_EDIT names a Tcl edit of
 # every database, for the failing cases.
-$(foreach level,$(LEVEL_LIST),$(eval SCAN_LAYOUT_$(level) ?= build/$(level)/6_final.odb))
+$(foreach level,$(LEVEL_LIST),$(eval SCAN_LAYOUT_$(level) ?= $(BUILD)/$(level)/6_final.odb))
 SCAN_LEVELS ?= $(LEVEL_LIST)
 SCAN_EDIT   ?=
 SCAN_DIR    ?= $(CHECKS)/scan
 
 check-scan:
-	@PNR=$(PNR) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py --build $(SCAN_DIR) \
+	@PNR=$(PNR) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py --build $(SCAN_DIR) --root $(BUILD) \
 	    $(foreach level,$(SCAN_LEVELS),--level $(level)) $(if $(SCAN_EDIT),--edit $(SCAN_EDIT)) \
 	    $(foreach level,$(LEVEL_LIST),--layout $(level)=$(SCAN_LAYOUT_$(level)))
 
@@ -85,11 +86,11 @@ FLAT_STAGE ?= 6_final
 FLAT_FROM  ?= layout
 
 ifeq ($(FLAT_FROM),signoff)
-$(foreach level,$(LEVEL_LIST),$(eval FLAT_NETLIST_$(level) ?= build/signoff/$(level)/layout/final.v))
-$(foreach level,$(LEVEL_LIST),$(eval FLAT_SPEF_$(level) ?= build/signoff/$(level)/parasitics/{corner}.spef))
+$(foreach level,$(LEVEL_LIST),$(eval FLAT_NETLIST_$(level) ?= build/signoff/$(level)$(GRADE_SUFFIX)/layout/final.v))
+$(foreach level,$(LEVEL_LIST),$(eval FLAT_SPEF_$(level) ?= build/signoff/$(level)$(GRADE_SUFFIX)/parasitics/{corner}.spef))
 FLAT_CLOCKS ?= propagated
 else
-$(foreach level,$(LEVEL_LIST),$(eval FLAT_DATABASE_$(level) ?= build/$(level)/$(FLAT_STAGE).odb))
+$(foreach level,$(LEVEL_LIST),$(eval FLAT_DATABASE_$(level) ?= $(BUILD)/$(level)/$(FLAT_STAGE).odb))
 flat_stem = $(CHECKS)/flat/$(1)/$(basename $(notdir $(FLAT_DATABASE_$(1))))
 $(foreach level,$(LEVEL_LIST),$(eval FLAT_NETLIST_$(level) ?= $(call flat_stem,$(level)).v))
 $(foreach level,$(LEVEL_LIST),$(eval FLAT_SPEF_$(level) ?= $(call flat_stem,$(level)).spef))
@@ -100,7 +101,7 @@ endif
 define flat_input_rules
 $(call flat_stem,$(1)).v $(call flat_stem,$(1)).spef &: $(FLAT_DATABASE_$(1)) scripts/flat_inputs.tcl
 	@mkdir -p $(CHECKS)/flat/$(1)
-	@LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME) SDC=constraints/$(1).func.sdc \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) SDC=$(SDC_$(1)) \
 	    FLAT_DATABASE=$(FLAT_DATABASE_$(1)) FLAT_NETLIST=$(call flat_stem,$(1)).v FLAT_SPEF=$(call flat_stem,$(1)).spef \
 	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/flat_inputs.tcl > $(call flat_stem,$(1)).log 2>&1 \
 	    || { tail -n 20 $(call flat_stem,$(1)).log; rm -f $(call flat_stem,$(1)).v $(call flat_stem,$(1)).spef; exit 1; }
@@ -130,14 +131,14 @@ check-flat-timing: $(FLAT_INPUTS)
 # The top timed on its partition views, against the flat bank: each
 # boundary row of both at SS and FF. This measures the views for the
 # hand-off and is not one of the checks, since it has no limit of its own.
-VIEW_DATABASE ?= build/rowan_dm/6_final.odb
+VIEW_DATABASE ?= $(BUILD)/rowan_dm/6_final.odb
 
 .PHONY: compare-views
 compare-views: check-flat-timing
 	@mkdir -p $(CHECKS)/view_timing
 	@set -o pipefail; status=0; for corner in SS FF; do \
-	    LEVEL=rowan_dm BUILD_DIR=build/rowan_dm FLOW_HOME=$(FLOW_HOME) CORNER=$$corner VIEW_OUT=$(CHECKS)/view_timing \
-	        VIEW_DATABASE=$(VIEW_DATABASE) SDC=constraints/rowan_dm.func.sdc \
+	    LEVEL=rowan_dm BUILD_DIR=$(BUILD)/rowan_dm FLOW_HOME=$(FLOW_HOME) CORNER=$$corner VIEW_OUT=$(CHECKS)/view_timing \
+	        VIEW_DATABASE=$(VIEW_DATABASE) SDC=$(SDC_rowan_dm) \
 	        VIEW_SPEF="$$(echo '$(FLAT_SPEF_rowan_dm)' | sed "s/{corner}/$$corner/")" \
 	        timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/view_timing.tcl > $(CHECKS)/view_timing/$$corner.log 2>&1 \
 	    || { tail -n 20 $(CHECKS)/view_timing/$$corner.log; status=1; continue; }; \
@@ -153,8 +154,8 @@ compare-views: check-flat-timing
 COMPARE_REVISIONS ?= base revb
 COMPARE_MODES     ?= func shift
 COMPARE_CORNERS   ?= SS FF
-COMPARE_FLAT      ?= build/handoff
-MODEL_VIEWS       ?= build/handoff
+COMPARE_FLAT      ?= $(BUILD)/handoff
+MODEL_VIEWS       ?= $(BUILD)/handoff
 COMPARE_DIR       ?= $(CHECKS)/model_timing
 
 # $(call compare_session,SIDE,REVISION,MODE,CORNER), with the model's file
@@ -195,9 +196,9 @@ model-slow-arc:
 
 # A top tree built with no plan for the partitions' own delay, for the
 # failing case: FLAT_DATABASE_rowan_dm=$(CHECKS)/cases/rowan_dm_plain_tree.odb
-$(CHECKS)/cases/rowan_dm_plain_tree.odb: build/rowan_dm/3_place.odb tests/cases/clock_plain_top_tree.tcl
+$(CHECKS)/cases/rowan_dm_plain_tree.odb: $(BUILD)/rowan_dm/3_place.odb tests/cases/clock_plain_top_tree.tcl
 	@mkdir -p $(@D)
-	@LEVEL=rowan_dm BUILD_DIR=build/rowan_dm FLOW_HOME=$(FLOW_HOME) CASE_DATABASE=$@ \
+	@LEVEL=rowan_dm BUILD_DIR=$(BUILD)/rowan_dm FLOW_HOME=$(FLOW_HOME) CASE_DATABASE=$@ \
 	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) tests/cases/clock_plain_top_tree.tcl > $(@D)/rowan_dm_plain_tree.log 2>&1 \
 	    || { tail -n 20 $(@D)/rowan_dm_plain_tree.log; exit 1; }
 
@@ -214,15 +215,17 @@ check-clock-tree: $(FLAT_INPUTS)
 # The floorplan check's report of each level is taken as it stands, and the
 # SLVT share comes from the flow's summary of TARGETS_STAGE. TARGETS_SUMMARY
 # can name another summary of a level as LEVEL=FILE.
-TARGETS_STAGE   ?= 3_place
+# The 1 GHz grade swaps cells to SLVT after the tree and on global routes as
+# well, so its share is read from the final layout.
+TARGETS_STAGE   ?= $(if $(GRADE),6_final,3_place)
 TARGETS_SUMMARY ?=
 
-check-targets: $(foreach level,$(LEVEL_LIST),build/$(level)/3_place.odb)
+check-targets: $(foreach level,$(LEVEL_LIST),$(BUILD)/$(level)/$(TARGETS_STAGE).odb)
 	@mkdir -p $(CHECKS)/targets
 	@for level in $(LEVEL_LIST); do \
-	    LEVEL=$$level BUILD_DIR=build/$$level FLOW_HOME=$(FLOW_HOME) \
+	    LEVEL=$$level BUILD_DIR=$(BUILD)/$$level FLOW_HOME=$(FLOW_HOME) \
 	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(CHECKS)/targets/$$level.floorplan.log 2>&1 || true; \
 	done
-	@status=0; $(PYTHON) scripts/check_targets.py --stage $(TARGETS_STAGE) --floorplan-logs $(CHECKS)/targets \
+	@status=0; $(PYTHON) scripts/check_targets.py --stage $(TARGETS_STAGE) --root $(BUILD) --floorplan-logs $(CHECKS)/targets \
 	    $(foreach entry,$(TARGETS_SUMMARY),--summary $(entry)) \
 	    > $(CHECKS)/targets/targets.rpt || status=$$?; cat $(CHECKS)/targets/targets.rpt; exit $$status

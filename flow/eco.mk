@@ -24,7 +24,7 @@ $(REVB)/rtl/patched: $(REVB)/rtl/inputs.sha256
 
 # Design files of revision B: the base ones with the patched RTL and the
 # bench's model switched to revision B.
-$(REVB)/designs/%.json: designs/%.json scripts/revision_b_design.py $(REVB)/rtl/patched
+$(REVB)/designs/%.json: designs/%$(GRADE_SUFFIX).json scripts/revision_b_design.py $(REVB)/rtl/patched
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/revision_b_design.py $< $(REVB)/rtl $@
 
@@ -40,13 +40,13 @@ revb-rtl: $(REVB_DESIGNS)
 # The reference of the ECO's equivalence. The same script and settings as the
 # base, so that registers keep their names.
 $(REVB)/dm_cluster/synth/inputs.sha256: FORCE $(REVB)/designs/dm_cluster.json
-	$(call content_stamp,$(REVB)/rtl/inputs.sha256 designs/dm_cluster.json constraints/dm_cluster.func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE))
+	$(call content_stamp,$(REVB)/rtl/inputs.sha256 designs/dm_cluster$(GRADE_SUFFIX).json $(SYNTH_SDC_dm_cluster) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE))
 
 $(REVB)/dm_cluster/synth/synth.v: $(REVB)/dm_cluster/synth/inputs.sha256
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	    $(REVB)/designs/dm_cluster.json > $(REVB)/dm_cluster/synth/files.txt
 	@echo "synthesis of dm_cluster, revision B"
-	@$(call synthesize,dm_cluster,$(REVB)/dm_cluster/synth,constraints/dm_cluster.func.sdc,$(REVB)/dm_cluster/synth/files.txt,) \
+	@$(call synthesize,dm_cluster,$(REVB)/dm_cluster/synth,$(SYNTH_SDC_dm_cluster),$(REVB)/dm_cluster/synth/files.txt,) \
 	    || { tail -n 30 $(REVB)/dm_cluster/synth/synth.log; exit 1; }
 	@$(PYTHON) tools/synth_summary.py $(REVB)/dm_cluster/synth > $(REVB)/dm_cluster/synth/summary.txt
 	@cat $(REVB)/dm_cluster/synth/summary.txt

@@ -65,9 +65,12 @@ $(HANDOFF_MODEL_SDC): $(SDC_rowan_dm)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_WORK)/%.model.shift.sdc: constraints/%.shift.sdc
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+define model_shift_sdc_rule
+$(HANDOFF_WORK)/$(1).model.shift.sdc: $(SHIFT_SDC_$(1))
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call model_shift_sdc_rule,$(level))))
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -117,16 +120,16 @@ $(HANDOFF_WORK)/$(1)/shift_views/lefs.done: $(call handoff_lefs,$(1))
 
 # Constraints that go with each model, from the flat bank of the revision
 $(foreach corner,$(CORNERS),
-$(HANDOFF)/$(1)/rowan_dm_$(corner).sdc: constraints/rowan_dm.func.sdc $(call handoff_flat,$(1)) \
+$(HANDOFF)/$(1)/rowan_dm_$(corner).sdc: $(SDC_rowan_dm) $(call handoff_flat,$(1)) \
     $(HANDOFF_SCRIPTS) $(SIGNOFF_HOME)/sdc.tcl
-$(call run_handoff,$(1),constraints_$(corner),VIEW=constraints CORNER=$(corner) SDC=constraints/rowan_dm.func.sdc \
+$(call run_handoff,$(1),constraints_$(corner),VIEW=constraints CORNER=$(corner) SDC=$(SDC_rowan_dm) \
     LEVEL=rowan_dm BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) HANDOFF_NETLISTS=$(HANDOFF)/$(1))
 )
 
 $(foreach corner,$(SHIFT_CORNERS),
-$(HANDOFF)/$(1)/rowan_dm_shift_$(corner).sdc: constraints/rowan_dm.shift.sdc $(call handoff_flat,$(1)) \
+$(HANDOFF)/$(1)/rowan_dm_shift_$(corner).sdc: $(SHIFT_SDC_rowan_dm) $(call handoff_flat,$(1)) \
     $(HANDOFF_SCRIPTS) $(SIGNOFF_HOME)/sdc.tcl
-$(call run_handoff,$(1),constraints_shift_$(corner),VIEW=constraints CORNER=$(corner) SDC=constraints/rowan_dm.shift.sdc \
+$(call run_handoff,$(1),constraints_shift_$(corner),VIEW=constraints CORNER=$(corner) SDC=$(SHIFT_SDC_rowan_dm) \
     LEVEL=rowan_dm BUILD_DIR=$(HANDOFF_DIR_$(1)_rowan_dm) HANDOFF_NETLISTS=$(HANDOFF)/$(1))
 )
 
@@ -141,7 +144,11 @@ $(call run_handoff,$(1),spef_$(level),VIEW=spef LEVEL=$(level) BUILD_DIR=$(HANDO
     PARTITION_VIEWS='$(if $(filter rowan_dm,$(level)),$(call handoff_views,$(1)))')
 )
 
-$(HANDOFF)/$(1)/rowan_dm.%.sdc: constraints/rowan_dm.%.sdc
+$(HANDOFF)/$(1)/rowan_dm.func.sdc: $(SDC_rowan_dm)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/rowan_dm.shift.sdc: $(SHIFT_SDC_rowan_dm)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -68,13 +68,14 @@ def die_size(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="3_place", help="layout stage of the flow's summary")
+    parser.add_argument("--root", default="build", help="build folder of the layouts")
     parser.add_argument("--floorplan-logs", type=Path, required=True,
                         help="folder of LEVEL.floorplan.log, the floorplan check's output")
     parser.add_argument("--summary", action="append", default=[], metavar="LEVEL=FILE",
                         help="another summary for a level")
     args = parser.parse_args()
 
-    summaries = {level: ROOT / f"build/{level}/reports/{args.stage}.summary.rpt" for level in LEVELS}
+    summaries = {level: ROOT / f"{args.root}/{level}/reports/{args.stage}.summary.rpt" for level in LEVELS}
     for entry in args.summary:
         level, _, path = entry.partition("=")
         summaries[level] = Path(path).resolve()
@@ -92,7 +93,7 @@ def main():
         counts = {level: read_summary(summaries[level]) for level in LEVELS}
         floorplan = {level: read_floorplan_log(args.floorplan_logs / f"{level}.floorplan.log", level)
                      for level in LEVELS}
-        width, height = die_size(ROOT / "build/rowan_dm/reports/2_floorplan.area.rpt")
+        width, height = die_size(ROOT / args.root / "rowan_dm/reports/2_floorplan.area.rpt")
     except CheckError as error:
         print(f"check_targets: FAIL, {error}")
         return 1

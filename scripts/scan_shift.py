@@ -88,13 +88,13 @@ def cell_models(folder):
 # Netlists and chain reports
 # ----------------------------------------------------------------------------
 
-def export_netlist(level, layout, folder, edit):
+def export_netlist(level, layout, folder, edit, root):
     if not layout.exists():
         raise CheckError(f"no layout {layout}")
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / "netlist.v"
     netlist.unlink(missing_ok=True)
-    env = dict(os.environ, LEVEL=level, BUILD_DIR=f"build/{level}", SCAN_LAYOUT=str(layout),
+    env = dict(os.environ, LEVEL=level, BUILD_DIR=f"{root}/{level}", SCAN_LAYOUT=str(layout),
                SCAN_NETLIST=str(netlist), SCAN_EDIT=str(edit or ""))
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = [os.environ.get("PNR", "openroad"), "-no_init", "-no_splash", "-threads", "4",
@@ -208,13 +208,14 @@ def main():
     parser.add_argument("--level", action="append", choices=LEVELS,
                         help="level to simulate (default: all); rowan_dm links both partitions")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FILE",
-                        help="odb or DEF of a level (default: build/LEVEL/3_place.odb)")
+                        help="odb or DEF of a level (default: ROOT/LEVEL/3_place.odb)")
     parser.add_argument("--edit", type=Path, help="Tcl sourced on every database before export")
     parser.add_argument("--build", type=Path, default=Path("build/checks/scan"))
+    parser.add_argument("--root", default="build", help="build folder of the layouts")
     args = parser.parse_args()
 
     levels = args.level or LEVELS
-    layouts = {level: ROOT / f"build/{level}/3_place.odb" for level in LEVELS}
+    layouts = {level: ROOT / f"{args.root}/{level}/3_place.odb" for level in LEVELS}
     for entry in args.layout:
         level, _, path = entry.partition("=")
         layouts[level] = Path(path).resolve()
@@ -233,8 +234,8 @@ def main():
         for level in LEVELS:
             if level in needed:
                 netlists[level] = export_netlist(level, layouts[level], build / level,
-                                                 args.edit and args.edit.resolve())
-                lengths[level] = chain_lengths(ROOT / f"build/{level}/reports/3_place.scan.rpt")
+                                                 args.edit and args.edit.resolve(), args.root)
+                lengths[level] = chain_lengths(ROOT / f"{args.root}/{level}/reports/3_place.scan.rpt")
     except CheckError as error:
         print(f"scan: FAIL, {error}")
         return 1

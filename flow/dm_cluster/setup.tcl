@@ -47,3 +47,9 @@ set eco_hold_nets     [list {*u_engine.window\[*\]} {*u_engine.head\[*\]}]
 
 # Reports
 set loop_registers    {*u_engine.range_width* *u_engine.code*}
+
+# Speed grade
+# The 1 GHz grade changes only the settings that its own file names.
+if {$grade ne ""} {
+  source $flow_dir/$level/setup_$grade.tcl
+}

@@ -38,3 +38,9 @@ set slvt_cap          25
 
 # Reports
 set loop_registers    {}
+
+# Speed grade
+# The 1 GHz grade changes only the settings that its own file names.
+if {$grade ne ""} {
+  source $flow_dir/$level/setup_$grade.tcl
+}

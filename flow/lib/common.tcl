@@ -5,6 +5,8 @@
 set flow_dir   [file normalize [file join [file dirname [info script]] ..]]
 set level      $::env(LEVEL)
 set build_dir  $::env(BUILD_DIR)
+set build_root [file dirname $build_dir]
+set grade      [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set platform   $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count 4

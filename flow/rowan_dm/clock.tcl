@@ -16,10 +16,9 @@ set partition_pins    {u_cluster0/clk u_cluster1/clk u_cluster2/clk u_cluster3/c
 # partitions' own insertion delay, so that every register of the bank meets one
 # latency target. That delay is the mean register latency of each partition's
 # routed run at SS.
-set partition_clock_reports {
-  dm_cluster build/dm_cluster/reports/5_route.clock.rpt
-  dm_hub     build/dm_hub/reports/5_route.clock.rpt
-}
+set partition_clock_reports [list \
+  dm_cluster $build_root/dm_cluster/reports/5_route.clock.rpt \
+  dm_hub     $build_root/dm_hub/reports/5_route.clock.rpt]
 
 # Budgets (ps)
 set insertion_budget  595

@@ -4,7 +4,7 @@
 
 # Views
 set macro_masters     {}
-set block_views       {dm_cluster build/dm_cluster/views dm_hub build/dm_hub/views}
+set block_views       [list dm_cluster $build_root/dm_cluster/views dm_hub $build_root/dm_hub/views]
 
 # Floorplan
 set width_over_height 3.0
@@ -43,3 +43,9 @@ set slvt_cap          25
 
 # Reports
 set loop_registers    {}
+
+# Speed grade
+# The 1 GHz grade changes only the settings that its own file names.
+if {$grade ne ""} {
+  source $flow_dir/$level/setup_$grade.tcl
+}
