@@ -135,8 +135,19 @@ equivalence-cluster: $(EQUIV_CLUSTER)/placed.v $(BUILD)/dm_cluster/synth/synth.v
 early-placed-cluster: place-dm_cluster
 	$(SIGNOFF) run signoff/dm_cluster$(GRADE_SUFFIX).toml --early $(BUILD)/dm_cluster/3_place.def -j $(THREADS)
 
+# The 1 GHz grade's configurations are read and held to the lock. Its
+# layout stays out of CI, which builds the 900 MHz grade.
+GRADE_CONFIGS := dm_cluster_1ghz dm_hub_1ghz rowan_dm_1ghz dm_cluster_1ghz_revb rowan_dm_1ghz_revb
+
+.PHONY: grade-configs
+grade-configs:
+	@$(MAKE) --no-print-directory GRADE=1ghz revb-rtl
+	@for config in $(GRADE_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --only lock,design --out build/signoff/configs/$$config -j $(THREADS) || exit 1; \
+	done
+
 CI_STEPS := tools-check bench bench-revb synth early-hub early-top place-dm_cluster \
-            early-placed-cluster equivalence-cluster check-floorplan-dm_cluster
+            early-placed-cluster equivalence-cluster check-floorplan-dm_cluster grade-configs
 
 # Every step runs, one at a time, and the last line counts them. A step that
 # can't run fails like one that finds a fault.
@@ -207,5 +218,5 @@ release:
 # in git status means the floorplan's straps moved.
 .PHONY: power-sources
 power-sources: $(BUILD)/dm_cluster/6_final.def $(BUILD)/dm_hub/6_final.def
-	python3 scripts/power_sources.py $(BUILD)/dm_cluster/6_final.def signoff/dm_cluster.sources.toml
-	python3 scripts/power_sources.py $(BUILD)/dm_hub/6_final.def signoff/dm_hub.sources.toml
+	python3 scripts/power_sources.py $(BUILD)/dm_cluster/6_final.def signoff/dm_cluster$(GRADE_SUFFIX).sources.toml
+	python3 scripts/power_sources.py $(BUILD)/dm_hub/6_final.def signoff/dm_hub$(GRADE_SUFFIX).sources.toml

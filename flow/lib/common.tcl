@@ -16,6 +16,10 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 
 set vt_flavors {L SL}
+
+# Fillers of the LVT rows. A level with SLVT cells adds the SLVT fillers,
+# since the filler of a gap takes its neighbours' implant.
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set lib_tag    {ss SS ff FF tt TT}
 
 proc read_technology {} {

@@ -64,7 +64,7 @@ set markers [drc_marker_count $build_dir/reports/eco.drc.rpt]
 save_stage 5_route
 
 # Fill and outputs
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 save_stage 6_final

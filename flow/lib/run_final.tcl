@@ -13,7 +13,7 @@ load_corner_stage 5_route
 # Fill
 # Fillers alone, because decap cells placed after routing can break spacing to
 # the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
 
 # The floorplan's supply rules are kept in the database.
 global_connect

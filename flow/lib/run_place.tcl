@@ -31,6 +31,15 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 strengthen_enable_tree $scan_enable
 detailed_placement
+
+# Setup repair and the threshold swap, where the level asks for them here
+if {[info exists place_setup_repair]} {
+  source $flow_dir/lib/stages.tcl
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  swap_vt_by_slack 3_place
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

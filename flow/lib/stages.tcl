@@ -61,11 +61,14 @@ proc propagate_clocks {} {
 # ----------------------------------------------------------------------------
 
 # LVT first. SLVT is freed only while setup still fails, and only while the
-# level's share stays under its cap.
+# level's share stays under its cap. Where the level sets vt_budgets, SLVT
+# is assigned by slack within those budgets instead, ahead of hold repair.
 proc repair_setup_and_hold {stage} {
-  global repair_dont_use setup_margin hold_margin slvt_cap slew_margin
+  global repair_dont_use setup_margin hold_margin slvt_cap slew_margin vt_budgets
   repair_timing -setup -setup_margin $setup_margin
-  if {[sta::worst_slack -max] < 0 && [dict get [area_summary] slvt_share] < $slvt_cap} {
+  if {[info exists vt_budgets]} {
+    swap_vt_by_slack $stage
+  } elseif {[sta::worst_slack -max] < 0 && [dict get [area_summary] slvt_share] < $slvt_cap} {
     puts "repair: $stage setup still fails, SLVT freed"
     set saved $repair_dont_use
     set repair_dont_use [lsearch -all -inline -not $repair_dont_use *_SL]
@@ -86,6 +89,126 @@ proc repair_setup_and_hold {stage} {
   if {$share > $slvt_cap} {
     puts [format "repair: %s SLVT share %.2f %% is over the cap of %.0f %%" $stage $share $slvt_cap]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swap by slack
+# ----------------------------------------------------------------------------
+
+# Groups of the swap budget: the cone of each group's registers, up to the
+# registers before them. The netlist is flat, so a register's group is the
+# part of its name that vt_group_pattern captures, and the logic of a group is
+# found from its registers. Cells in no cone fall to the group other.
+proc vt_groups {pattern} {
+  set registers [dict create]
+  foreach register [get_cells * -filter "is_sequential == true"] {
+    if {[regexp $pattern [get_full_name $register] -> group]} {
+      dict lappend registers $group $register
+    }
+  }
+  set owner [dict create]
+  dict for {group cells} $registers {
+    set pins [get_pins -of_objects $cells -filter "direction == input"]
+    foreach cell [get_fanin -to $pins -only_cells -flat] {
+      set name [get_full_name $cell]
+      if {$name ne "" && ![dict exists $owner $name]} {
+        dict set owner $name $group
+      }
+    }
+  }
+  return $owner
+}
+
+proc slvt_twin {cell} {
+  set name [get_property $cell ref_name]
+  if {![string match *_L $name] || [string match *ICG* $name]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */[string range $name 0 end-2]_SL] 0]
+}
+
+proc cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc drives_clock {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each round swaps every LVT cell whose slack lies within vt_step of the worst
+# slack, until setup reaches vt_target or no group has budget left. Cells of
+# the clock network and clock gates keep their flavour.
+proc swap_vt_by_slack {stage} {
+  global build_dir vt_budgets vt_group_pattern vt_target vt_step
+  set owner [vt_groups $vt_group_pattern]
+  set used [dict create]
+  dict for {group budget} $vt_budgets {
+    dict set used $group 0
+  }
+  set candidates {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[drives_clock $cell]} {
+      continue
+    }
+    set group [expr {[dict exists $owner $name] ? [dict get $owner $name] : "other"}]
+    if {[string match *_SL [get_property $cell ref_name]]} {
+      dict incr used $group
+    } elseif {[slvt_twin $cell] ne ""} {
+      lappend candidates [list $cell $group]
+    }
+  }
+
+  set report [open $build_dir/reports/$stage.vt_swap.rpt w]
+  set start [sta::worst_slack -max]
+  puts $report [format "%-8s %8s %8s %10s" round swapped wns tns]
+  for {set round 1} {$round <= 40} {incr round} {
+    set wns [sta::worst_slack -max]
+    if {$wns >= $vt_target} {
+      break
+    }
+    set bound [expr {min($wns + $vt_step, $vt_target)}]
+    set swapped 0
+    set remaining {}
+    foreach candidate $candidates {
+      lassign $candidate cell group
+      if {[dict get $used $group] >= [dict get $vt_budgets $group] || [cell_slack $cell] >= $bound} {
+        lappend remaining $candidate
+        continue
+      }
+      replace_cell $cell [slvt_twin $cell]
+      dict incr used $group
+      incr swapped
+    }
+    set candidates $remaining
+    puts $report [format "%-8d %8d %8.1f %10.1f" $round $swapped [sta::worst_slack -max] \
+      [sta::total_negative_slack -max]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+
+  puts $report ""
+  puts $report [format "%-12s %8s %8s" group slvt budget]
+  dict for {group budget} $vt_budgets {
+    puts $report [format "%-12s %8d %8d" $group [dict get $used $group] $budget]
+  }
+  puts $report [format "setup %.1f ps before, %.1f ps after, SLVT share %.2f %%" $start \
+    [sta::worst_slack -max] [dict get [area_summary] slvt_share]]
+  close $report
+  puts [read [open $build_dir/reports/$stage.vt_swap.rpt]]
 }
 
 # ----------------------------------------------------------------------------

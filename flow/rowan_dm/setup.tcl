@@ -16,6 +16,7 @@ set core_margin       1.08
 set macro_halo        1.0
 set pin_layers        {M4 M5}
 set supply_pin_layer  M9
+set mesh_pitch        21.6
 set routing_layers    {M2 M7}
 set pin_edges {
   bottom 0.00 0.12 {clk rst_n reg_*}
