@@ -4,7 +4,7 @@
 
 HANDOFF           := $(BUILD)/handoff
 HANDOFF_REVISIONS := base revb
-HANDOFF_SCRIPTS   := flow/lib/run_handoff.tcl flow/lib/common.tcl
+HANDOFF_SCRIPTS   := flow/lib/run_handoff.tcl flow/lib/common.tcl scripts/read_flat_bank.tcl
 HANDOFF_MODEL_SDC := $(HANDOFF)/rowan_dm.model.sdc
 HANDOFF_WORK      := $(HANDOFF)/work
 

@@ -7,14 +7,14 @@ set mode     $::env(COMPARE_MODE)
 set corner   $::env(CORNER)
 set handoff  $::env(HANDOFF_DIR)
 set out_dir  $::env(COMPARE_OUT)
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set summary  $out_dir/$corner.$side.summary.rpt
 set report   $out_dir/$corner.$side.paths.rpt
+
+source [file join [file dirname [info script]] read_flat_bank.tcl]
 
 set_thread_count 4
 file mkdir $out_dir
 file delete $summary $report
-suppress_message STA 1212
 
 proc summary_line {text} {
   global summary
@@ -24,24 +24,12 @@ proc summary_line {text} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries of the corner
-# ----------------------------------------------------------------------------
-
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
-}
-foreach memory {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64} {
-  read_liberty $lib_dir/$memory.lib
-}
-
-# ----------------------------------------------------------------------------
 # Model: the bank as one Liberty cell in a netlist of its own
 # ----------------------------------------------------------------------------
 
 if {$side eq "model"} {
+  # The corner's libraries, as the flat bank reads them, then the model
+  read_flat_libraries $corner
   read_liberty $::env(MODEL_LIB)
 
   # The wrapper takes the ports of the bank's own netlist.
@@ -81,21 +69,8 @@ if {$side eq "model"} {
 # ----------------------------------------------------------------------------
 
 if {$side eq "flat"} {
-  foreach level {dm_cluster dm_hub rowan_dm} {
-    read_verilog $handoff/$level.v
-  }
-  link_design -hier rowan_dm
-  read_spef $handoff/rowan_dm.spef
-  foreach {instance level} {u_cluster0 dm_cluster u_cluster1 dm_cluster u_cluster2 dm_cluster u_cluster3 dm_cluster u_hub dm_hub} {
-    read_spef -path $instance $handoff/$level.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc constraints/rowan_dm.$mode.sdc
-  set_propagated_clock [all_clocks]
-
-  set memory_cells [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeregfile_128x64}]
-  set_timing_derate -early 0.90 -cell_delay $memory_cells
-  set_timing_derate -late  1.10 -cell_delay $memory_cells
+  read_flat_bank $corner [flat_level_files $handoff v] [flat_level_files $handoff spef] \
+    $handoff/rowan_dm.$mode.sdc propagated
 }
 
 if {$side ni {model flat}} {

@@ -53,25 +53,11 @@ if {$view eq "constraints"} {
   set corner   $::env(CORNER)
   set source   $::env(SDC)
   set netlists $::env(HANDOFF_NETLISTS)
-  set block_views {}
-  set macro_masters {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64}
-  read_timing $corner
-  foreach netlist_level {dm_cluster dm_hub rowan_dm} {
-    read_verilog $netlists/$netlist_level.v
-  }
-  link_design -hier rowan_dm
-  read_spef $netlists/rowan_dm.spef
-  foreach {instance block} {u_cluster0 dm_cluster u_cluster1 dm_cluster u_cluster2 dm_cluster u_cluster3 dm_cluster u_hub dm_hub} {
-    read_spef -path $instance $netlists/$block.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $source
-  set_propagated_clock [all_clocks]
 
-  # Memories get 10% each way, as in the partitions' own constraints.
-  set memory_cells [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeregfile_128x64}]
-  set_timing_derate -early 0.90 -cell_delay $memory_cells
-  set_timing_derate -late  1.10 -cell_delay $memory_cells
+  # The flat bank as the flat checks load it, with propagated clocks and the
+  # memories' 10% each way, as in the partitions' own constraints.
+  source [file join $flow_dir .. scripts read_flat_bank.tcl]
+  read_flat_bank $corner [flat_level_files $netlists v] [flat_level_files $netlists spef] $source propagated
 
   # Early and late rise arrival of the clock at a register pin
   proc clock_arrival {pin} {
