@@ -116,7 +116,7 @@ FLAT_INPUTS := $(foreach level,$(LEVEL_LIST),$(FLAT_NETLIST_$(level)) $(subst {c
 # summary is shown, or the log's tail where the run ended before it.
 flat_run = \
     rm -f $(2)/$(3).$(4); \
-    CORNER=$(3) FLAT_OUT=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLOW_HOME=$(FLOW_HOME) FLAT_EDIT=$(FLAT_EDIT) \
+    CORNER=$(3) FLAT_OUT=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(SDC_rowan_dm) FLOW_HOME=$(FLOW_HOME) FLAT_EDIT=$(FLAT_EDIT) \
     $(foreach level,$(LEVEL_LIST),FLAT_NETLIST_$(level)=$(FLAT_NETLIST_$(level)) FLAT_SPEF_$(level)='$(FLAT_SPEF_$(level))') \
     timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) $(1) > $(2)/$(3).log 2>&1 && cat $(2)/$(3).$(4) \
     || { cat $(2)/$(3).$(4) 2>/dev/null || tail -n 20 $(2)/$(3).log; false; }
@@ -151,9 +151,10 @@ compare-views: check-flat-timing
 # reads the hand-off's own netlists and parasitics from COMPARE_FLAT, and
 # the models and their constraints come from MODEL_VIEWS, so that a failing
 # case can stand in for them. Run after the hand-off.
+# Scan shift has models at SS and FF only, so its TT run is left out.
 COMPARE_REVISIONS ?= base revb
 COMPARE_MODES     ?= func shift
-COMPARE_CORNERS   ?= SS FF
+COMPARE_CORNERS   ?= SS TT FF
 COMPARE_FLAT      ?= $(BUILD)/handoff
 MODEL_VIEWS       ?= $(BUILD)/handoff
 COMPARE_DIR       ?= $(CHECKS)/model_timing
@@ -172,6 +173,7 @@ compare_session = \
 compare-models:
 	@set -o pipefail; status=0; \
 	for revision in $(COMPARE_REVISIONS); do for mode in $(COMPARE_MODES); do for corner in $(COMPARE_CORNERS); do \
+	    [ $$mode = shift ] && [ $$corner = TT ] && continue; \
 	    mkdir -p $(COMPARE_DIR)/$$revision/$$mode; \
 	    rm -f $(COMPARE_DIR)/$$revision/$$mode/$$corner.*.summary.rpt; \
 	    stem=rowan_dm_$$([ $$mode = shift ] && echo shift_)$$(echo $$corner | tr A-Z a-z); \
@@ -207,6 +209,23 @@ check-clock-tree: $(FLAT_INPUTS)
 	@status=0; for corner in SS TT FF; do \
 	    $(call flat_run,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree,$$corner,clock.rpt) || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Memory paths
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold at SS into and out of each memory of the partitions,
+# on the final layouts. The memories' views are typical only, so these are
+# estimates. The list has no limit of its own and is not one of the checks.
+.PHONY: memory-paths
+memory-paths: $(foreach block,dm_cluster dm_hub,$(BUILD)/$(block)/6_final.odb)
+	@mkdir -p $(CHECKS)/memory_paths
+	@for block in dm_cluster dm_hub; do \
+	    LEVEL=$$block BUILD_DIR=$(BUILD)/$$block FLOW_HOME=$(FLOW_HOME) SDC=constraints/$$block$(GRADE_SUFFIX).func.sdc \
+	    MEMORY_REPORT=$(CHECKS)/memory_paths/$$block.rpt \
+	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/memory_paths.tcl > $(CHECKS)/memory_paths/$$block.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/memory_paths/$$block.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Cell flavour, utilization and outline
