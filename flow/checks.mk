@@ -221,7 +221,7 @@ check-clock-tree: $(FLAT_INPUTS)
 memory-paths: $(foreach block,dm_cluster dm_hub,$(BUILD)/$(block)/6_final.odb)
 	@mkdir -p $(CHECKS)/memory_paths
 	@for block in dm_cluster dm_hub; do \
-	    LEVEL=$$block BUILD_DIR=$(BUILD)/$$block FLOW_HOME=$(FLOW_HOME) SDC=constraints/$$block$(GRADE_SUFFIX).func.sdc \
+	    LEVEL=$$block BUILD_DIR=$(BUILD)/$$block FLOW_HOME=$(FLOW_HOME) SDC=constraints/$${block}$(GRADE_SUFFIX).func.sdc \
 	    MEMORY_REPORT=$(CHECKS)/memory_paths/$$block.rpt \
 	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/memory_paths.tcl > $(CHECKS)/memory_paths/$$block.log 2>&1 \
 	    || { tail -n 20 $(CHECKS)/memory_paths/$$block.log; exit 1; }; \

@@ -21,11 +21,12 @@ start  = "build/1ghz/dm_cluster/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision B is a functional ECO on the routed base cluster"
 
-# The ECO may add or move at most 2% of the base cluster's 32,313 cells.
+# The ECO may add or move at most 2% of the 1 GHz base cluster's 33,886 placed
+# cells (R39).
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 646
+max    = 677
 
 # Modes
 [[mode]]
@@ -92,4 +93,4 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.0"

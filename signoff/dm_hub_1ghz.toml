@@ -81,7 +81,7 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.0"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
 

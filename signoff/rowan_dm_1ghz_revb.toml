@@ -101,4 +101,4 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.0"
