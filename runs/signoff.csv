@@ -12,6 +12,19 @@ dm_cluster,setup_slack_ns,0.030488
 dm_cluster,synth_cells,29978
 dm_cluster,timed_endpoints,8846
 dm_cluster,wire_length_um,131699
+dm_cluster_1ghz,bench_levels_per_cycle,16
+dm_cluster_1ghz,cell_area_um2,4290.14
+dm_cluster_1ghz,core_area_um2,7826.84
+dm_cluster_1ghz,die_area_um2,8214.2
+dm_cluster_1ghz,excepted_endpoints,0
+dm_cluster_1ghz,exceptions,2
+dm_cluster_1ghz,hold_slack_ns,0.012702
+dm_cluster_1ghz,period_ns,1
+dm_cluster_1ghz,power_mw,25.0518
+dm_cluster_1ghz,setup_slack_ns,0.028644
+dm_cluster_1ghz,synth_cells,29978
+dm_cluster_1ghz,timed_endpoints,8846
+dm_cluster_1ghz,wire_length_um,135046
 dm_cluster_revb,bench_levels_per_cycle,16
 dm_cluster_revb,cell_area_um2,4100.73
 dm_cluster_revb,core_area_um2,7826.84
@@ -41,6 +54,21 @@ dm_hub,setup_slack_ns,0.125545
 dm_hub,synth_cells,16389
 dm_hub,timed_endpoints,21058
 dm_hub,wire_length_um,94246.9
+dm_hub_1ghz,bench_levels_per_cycle,16
+dm_hub_1ghz,bench_workload_from_ns,365.5
+dm_hub_1ghz,bench_workload_to_ns,877.5
+dm_hub_1ghz,cell_area_um2,3354.42
+dm_hub_1ghz,core_area_um2,7881.18
+dm_hub_1ghz,die_area_um2,8269.35
+dm_hub_1ghz,excepted_endpoints,0
+dm_hub_1ghz,exceptions,2
+dm_hub_1ghz,hold_slack_ns,0.010834
+dm_hub_1ghz,period_ns,1
+dm_hub_1ghz,power_mw,50.7832
+dm_hub_1ghz,setup_slack_ns,0.088986
+dm_hub_1ghz,synth_cells,16389
+dm_hub_1ghz,timed_endpoints,21058
+dm_hub_1ghz,wire_length_um,95507.4
 rowan_dm,bench_levels_per_cycle,16
 rowan_dm,cell_area_um2,1560.82
 rowan_dm,core_area_um2,78616.9
