@@ -68,15 +68,43 @@ if {$view eq "constraints"} {
     return [list $clock $early $late]
   }
 
-  # The same from the bank's clock pin, which the model's arcs start at. The
-  # port itself reports the clock's source, before the driving cell, so the
-  # first load of its net stands for it.
+  # Early and late rise arrival at the clock's port, after its driving cell.
+  # The port reports the source, before that cell, and the first load of its
+  # net comes after the routed wire, which the model's arcs hold (about 7 ps
+  # on reg_clk at 1 GHz). The capture clock path of a register path starts
+  # at the port with the driving cell in it, so it is read there.
+  proc port_arrival {clock} {
+    global port_arrivals
+    if {[dict exists $port_arrivals $clock]} {
+      return [dict get $port_arrivals $clock]
+    }
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set found {}
+    foreach delay {max min} {
+      foreach end [find_timing_paths -to [get_clocks $clock] -path_delay $delay -group_path_count 20 -endpoint_path_count 1] {
+        set clock_path [$end target_clk_path]
+        set start [$clock_path start_path]
+        lassign [clock_arrival [$clock_path pin]] - early late
+        set register [expr {$delay eq "max" ? $early : $late}]
+        if {[get_full_name [$start pin]] eq $source && abs([sta::time_sta_ui [$clock_path arrival]] - $register) < 0.01} {
+          lappend found [sta::time_sta_ui [$start arrival]]
+          break
+        }
+      }
+    }
+    if {[llength $found] != 2} {
+      error "handoff: no path timed against $clock starts at its port"
+    }
+    dict set port_arrivals $clock $found
+    return $found
+  }
+  set port_arrivals {}
+
+  # The same from the bank's clock pin, which the model's arcs start at
   proc tree_latency {pin} {
     lassign [clock_arrival $pin] clock early late
-    set source [lindex [get_property [get_clocks $clock] sources] 0]
-    set load [lindex [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"] 0]
-    lassign [clock_arrival $load] - source_early source_late
-    return [list $clock [expr {$early - $source_early}] [expr {$late - $source_late}]]
+    lassign [port_arrival $clock] port_early port_late
+    return [list $clock [expr {$early - $port_early}] [expr {$late - $port_late}]]
   }
 
   proc register_clock_pin {pin} {
