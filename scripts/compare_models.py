@@ -6,7 +6,8 @@
 
 Every line of either summary must be read, and a port with a slack on one
 side must have one on the other. The flat slack is taken less the common
-clock path credit of its worst path, which the model cannot hold.
+clock path credit of the same path, which the model cannot hold. That path
+is the one with the least slack after its credit, not always the worst.
 """
 
 import argparse
