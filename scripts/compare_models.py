@@ -5,9 +5,9 @@
 """Join the port lines of the model and the flat summaries of one corner.
 
 Every line of either summary must be read, and a port with a slack on one
-side must have one on the other. The flat slack is taken less the common
-clock path credit of the same path, which the model cannot hold. That path
-is the one with the least slack after its credit, not always the worst.
+side must have one on the other. The model's constraints carry the flat
+bank's common clock path credit, so the two slacks are compared as they
+stand. The credit column is shown and not judged.
 """
 
 import argparse
@@ -102,10 +102,10 @@ def main():
         flat_slack, crpr, _ = flat[key]
         crpr = abs(crpr)
         model_slack = model[key][0]
-        difference = model_slack - (flat_slack - crpr)
+        difference = model_slack - flat_slack
         if abs(difference) > TOLERANCE_PS:
-            failures.append(f"{check} {port} model {model_slack:.1f} ps, flat {flat_slack:.1f} ps "
-                            f"less {crpr:.1f} ps credit: {difference:+.1f} ps")
+            failures.append(f"{check} {port} model {model_slack:.1f} ps, flat {flat_slack:.1f} ps: "
+                            f"{difference:+.1f} ps")
         entry = table.setdefault((groups[key], check), {"flat": None, "model": None, "crpr": 0.0,
                                                         "difference": 0.0, "port": port})
         if entry["flat"] is None or flat_slack < entry["flat"]:

@@ -92,13 +92,12 @@ proc port_direction {name} {
   return [expr {$name in $inputs ? "-from" : "-to"}]
 }
 
-# Worst slack less credit
-# Paths from registers that share different lengths of clock path with the
-# reference register reach one port with different credits, so the worst
-# slack after credit need not be on the worst path. It is taken with the
-# credit off, and the path it names is timed again with the credit on.
-set ::sta_crpr_enabled 0
+# Worst slack with the credit on
+# Only the flat bank has a tree that the reference register shares, so the
+# model's credit is 0. Its constraints carry the flat credit in its place.
 set least [dict create]
+summary_line "$side timing at $corner, $mode mode, [file tail $handoff]"
+summary_line [format "%-6s %-20s %9s %7s  %s" check port slack crpr path]
 foreach name $names {
   set port [get_ports $name]
   foreach delay {max min} {
@@ -109,12 +108,16 @@ foreach name $names {
         set worst $end
       }
     }
-    if {$worst ne ""} {
-      dict set least $name $delay [list [sta::time_sta_ui [$worst slack]] [$worst startpoint] [$worst pin]]
+    if {$worst eq ""} {
+      summary_line [format "%-6s %-20s %9s %7s  no constrained path" [dict get $side_name $delay] $name - -]
+      continue
     }
+    dict set least $name $delay [list [$worst startpoint] [$worst pin]]
+    summary_line [format "%-6s %-20s %9.1f %7.1f  %s -> %s" [dict get $side_name $delay] $name \
+      [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui [$worst check_crpr]] \
+      [get_full_name [$worst startpoint]] [get_full_name [$worst pin]]]
   }
 }
-set ::sta_crpr_enabled 1
 
 # A register startpoint is named by its output pin, so the path is found
 # through it. A port startpoint is a startpoint as it stands.
@@ -123,47 +126,11 @@ proc path_points {start end} {
   return [list $from $start -to $end]
 }
 
-# Each row gives that path's own slack and credit. Only the flat bank has a
-# tree that the reference register shares, so the model's credit is 0.
-summary_line "$side timing at $corner, $mode mode, [file tail $handoff]"
-summary_line [format "%-6s %-20s %9s %7s  %s" check port slack crpr path]
-foreach name $names {
-  foreach delay {max min} {
-    if {![dict exists $least $name $delay]} {
-      summary_line [format "%-6s %-20s %9s %7s  no constrained path" [dict get $side_name $delay] $name - -]
-      continue
-    }
-    lassign [dict get $least $name $delay] target start end
-    set chosen {}
-    foreach path [find_timing_paths {*}[path_points $start $end] -path_delay $delay \
-                    -group_path_count 1 -endpoint_path_count 1] {
-      set slack [sta::time_sta_ui [$path slack]]
-      set crpr [sta::time_sta_ui [$path check_crpr]]
-      if {$chosen eq "" || $slack - abs($crpr) < [lindex $chosen 0] - abs([lindex $chosen 1])} {
-        set chosen [list $slack $crpr]
-      }
-    }
-
-    # Rounding apart, the path must give back the slack found without credit.
-    set route "[dict get $side_name $delay] $name: [get_full_name $start] -> [get_full_name $end]"
-    if {$chosen eq ""} {
-      error "compare_models: $route has no path with the credit on"
-    }
-    lassign $chosen slack crpr
-    if {abs($slack - abs($crpr) - $target) > 0.05} {
-      error [format "compare_models: %s gives %.2f ps less %.2f ps credit, against %.2f ps without credit" \
-        $route $slack [expr {abs($crpr)}] $target]
-    }
-    summary_line [format "%-6s %-20s %9.1f %7.1f  %s -> %s" [dict get $side_name $delay] $name \
-      $slack $crpr [get_full_name $start] [get_full_name $end]]
-  }
-}
-
 # Paths of a few ports of every group, for reading
 foreach pattern {fec_valid fec_ready syn_valid syn_data[87] reg_req reg_ack rst_n reg_rst_n scan_in[0] scan_out[0] scan_in[55] scan_out[55]} {
   foreach delay {max min} {
     if {[dict exists $least $pattern $delay]} {
-      lassign [dict get $least $pattern $delay] - start end
+      lassign [dict get $least $pattern $delay] start end
       set points [path_points $start $end]
     } else {
       set points [list [port_direction $pattern] [get_ports $pattern]]

@@ -48,7 +48,8 @@ if {$view eq "liberty"} {
 # Measured on the flat bank of the hand-off's netlists and parasitics. The
 # budgets count from the register nearest the mean clock arrival, which the
 # model cannot see, and its arcs hold the bank's own tree, which a bound with
-# -ignore_clock_latency cannot leave out there. Both are moved to the pin.
+# -ignore_clock_latency cannot leave out there. Both are moved to the pin,
+# and each budget is widened by the common clock path credit of its port.
 if {$view eq "constraints"} {
   set corner   $::env(CORNER)
   set source   $::env(SDC)
@@ -120,6 +121,23 @@ if {$view eq "constraints"} {
     return [format %.1f $value]
   }
 
+  # Names of the ports of a budget line, from the variables the constraints set
+  proc line_ports {ports} {
+    return [lsort -dictionary [lmap port [uplevel #0 [list subst $ports]] {get_full_name $port}]]
+  }
+
+  proc worst_port_slack {direction name delay} {
+    set worst {}
+    foreach end [find_timing_paths $direction [get_ports $name] -path_delay $delay \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
   set in [open $source]
   set lines [split [read $in] "\n"]
   close $in
@@ -133,6 +151,42 @@ if {$view eq "constraints"} {
   # The source banner stays out.
   set body [lrange $lines 3 end]
   set budget_clocks {}
+
+  # Ports of the moved budgets
+  set budget_ports {}
+  foreach line $body {
+    if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$\w+\s+-(max|min)\s+\S+\s+(.*)$} $line \
+           -> command side ports]} {
+      set direction [expr {$command eq "set_input_delay" ? "-from" : "-to"}]
+      foreach port [line_ports $ports] {
+        dict set budget_ports $port $side $direction
+      }
+    }
+  }
+
+  # Common clock path credit of each budget port
+  # The model has no tree, so it cannot give back the credit for the clock
+  # path that the launching register shares with the reference register. The
+  # credit is the rise of the port's worst slack when the credit is turned on.
+  # The credit of the path that is worst without it would be too much where a
+  # path with less credit then binds.
+  set crpr_setting $::sta_crpr_enabled
+  set port_slacks {}
+  foreach enabled {0 1} {
+    set ::sta_crpr_enabled $enabled
+    dict for {port checks} $budget_ports {
+      dict for {side direction} $checks {
+        dict lappend port_slacks $port,$side [worst_port_slack $direction $port $side]
+      }
+    }
+  }
+  set ::sta_crpr_enabled $crpr_setting
+  set credits {}
+  dict for {key found} $port_slacks {
+    lassign $found without with
+    dict set credits $key [expr {$without eq "" || $with eq "" ? 0.0 : $with - $without}]
+  }
+
   foreach line $body {
     if {[regexp {^source .*/sdc\.tcl$} $line]} {
       continue
@@ -163,6 +217,25 @@ if {$view eq "constraints"} {
         set shift [expr {$side eq "max" ? "- \$${name}_early" : "- \$${name}_late"}]
       }
       puts $out [format "%-16s -clock \$%s -%s \[expr {%s %s}\] %s" $command ${name}_clock $side $budget $shift $ports]
+
+      # Ports with a credit, widened by it after the budget of the whole line
+      set by_credit {}
+      foreach port [line_ports $ports] {
+        set credit [format_ps [dict get $credits $port,$side]]
+        if {$credit > 0} {
+          dict lappend by_credit $credit $port
+        }
+      }
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      set widen [expr {$side eq "max" ? "-" : "+"}]
+      foreach credit [lsort -real -decreasing [dict keys $by_credit]] {
+        puts $out "# The flat bank gives these ports $credit ps of common clock path credit on $check."
+        set names [dict get $by_credit $credit]
+        for {set first 0} {$first < [llength $names]} {incr first 8} {
+          puts $out [format "%-16s -clock \$%s -%s \[expr {%s %s %s %s}\] \[get_ports {%s}\]" \
+            $command ${name}_clock $side $budget $shift $widen $credit [join [lrange $names $first [expr {$first + 7}]]]]
+        }
+      }
       continue
     }
 
