@@ -25,6 +25,20 @@ dm_cluster_1ghz,setup_slack_ns,0.028644
 dm_cluster_1ghz,synth_cells,29978
 dm_cluster_1ghz,timed_endpoints,8846
 dm_cluster_1ghz,wire_length_um,135046
+dm_cluster_1ghz_revb,bench_levels_per_cycle,16
+dm_cluster_1ghz_revb,cell_area_um2,4294.8
+dm_cluster_1ghz_revb,core_area_um2,7826.84
+dm_cluster_1ghz_revb,die_area_um2,8214.2
+dm_cluster_1ghz_revb,eco_cells_changed,80
+dm_cluster_1ghz_revb,excepted_endpoints,0
+dm_cluster_1ghz_revb,exceptions,2
+dm_cluster_1ghz_revb,hold_slack_ns,0.012169
+dm_cluster_1ghz_revb,period_ns,1
+dm_cluster_1ghz_revb,power_mw,25.088
+dm_cluster_1ghz_revb,setup_slack_ns,0.020065
+dm_cluster_1ghz_revb,synth_cells,30343
+dm_cluster_1ghz_revb,timed_endpoints,8846
+dm_cluster_1ghz_revb,wire_length_um,135333
 dm_cluster_revb,bench_levels_per_cycle,16
 dm_cluster_revb,cell_area_um2,4100.73
 dm_cluster_revb,core_area_um2,7826.84
@@ -83,6 +97,34 @@ rowan_dm,setup_slack_ns,0.142371
 rowan_dm,synth_cells,8324
 rowan_dm,timed_endpoints,7440
 rowan_dm,wire_length_um,169176
+rowan_dm_1ghz,bench_levels_per_cycle,16
+rowan_dm_1ghz,cell_area_um2,1596.8
+rowan_dm_1ghz,core_area_um2,78616.9
+rowan_dm_1ghz,die_area_um2,80023.2
+rowan_dm_1ghz,excepted_endpoints,564
+rowan_dm_1ghz,exceptions,18
+rowan_dm_1ghz,hold_slack_ns,0.010009
+rowan_dm_1ghz,max_delays_ns,1
+rowan_dm_1ghz,period_ns,1
+rowan_dm_1ghz,power_mw,154.315
+rowan_dm_1ghz,setup_slack_ns,0.0518
+rowan_dm_1ghz,synth_cells,8324
+rowan_dm_1ghz,timed_endpoints,7440
+rowan_dm_1ghz,wire_length_um,172444
+rowan_dm_1ghz_revb,bench_levels_per_cycle,16
+rowan_dm_1ghz_revb,cell_area_um2,1596.8
+rowan_dm_1ghz_revb,core_area_um2,78616.9
+rowan_dm_1ghz_revb,die_area_um2,80023.2
+rowan_dm_1ghz_revb,excepted_endpoints,564
+rowan_dm_1ghz_revb,exceptions,18
+rowan_dm_1ghz_revb,hold_slack_ns,0.010009
+rowan_dm_1ghz_revb,max_delays_ns,1
+rowan_dm_1ghz_revb,period_ns,1
+rowan_dm_1ghz_revb,power_mw,154.46
+rowan_dm_1ghz_revb,setup_slack_ns,0.0518
+rowan_dm_1ghz_revb,synth_cells,8324
+rowan_dm_1ghz_revb,timed_endpoints,7440
+rowan_dm_1ghz_revb,wire_length_um,172444
 rowan_dm_revb,bench_levels_per_cycle,16
 rowan_dm_revb,cell_area_um2,1560.82
 rowan_dm_revb,core_area_um2,78616.9
