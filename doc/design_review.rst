@@ -144,3 +144,59 @@ The findings of the first review are listed first, then those of the second.
        until it has seen the reg side in reset and then idle.
      - port_reset: rst_n pulses shorter than a clk period at nine points of
        a write's handshake; reg_reset: reg_rst_n before each edge of a read
+
+2 Speed grade at 1 GHz
+======================
+
+The plan's 1 GHz grade was reviewed against its budgets and the grade's
+limits before the grade's first run. The table gives the four findings in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The loop cone's SLVT share rested on an uncounted 2,000 cells an
+       engine, 27% of a 30,000-cell cluster for four engines, against a cap of
+       about 7,500 cells shared with every other path that loses 111 ps.
+     - major
+     - The cones were counted in the released layout (about 7,200 cells an
+       engine, 4,500 of them failing at 1,000 ps). LVT repair comes first, and
+       SLVT is then swapped by slack within 1,800 cells an engine and 400
+       elsewhere.
+     - R38 (cone count, trial placement, SLVT per engine and stage); SLVT
+       share per partition and top in the own checks (C8)
+   * - DR-17
+     - A link stage would add a register to the frozen RTL, so the top's
+       equivalence and the locked bench's latency would fail, while the flat
+       worst path was expected at about -87 ps.
+     - major
+     - No RTL change. The released flat report put the worst path (+23.7 ps)
+       inside a cluster, and every path through a partition pin had at least
+       203 ps, about 92 ps at 1,000 ps. The partitions close their own paths,
+       and the links keep the released repeaters.
+     - flat timing of the grade at SS and FF in the own checks (C8)
+   * - DR-18
+     - With the 900 MHz memory powers the grade's top would read about 1.99%
+       where the plan's own scaling gives 2.09%, and a grid change would be
+       sized on a kind run.
+     - major
+     - The grade's limits scale the memory powers with the clock (1.34 mW and
+       3.89 mW). The grade's top mesh on M8 and M9 is twice as dense.
+     - IR checks of dm_cluster_1ghz, dm_hub_1ghz and rowan_dm_1ghz (R42 to
+       R44)
+   * - DR-19
+     - The memory views give 218 ps at every corner while the cells are 1.36 to
+       1.48 times slower at SS than at TT, so a memory path could lose about
+       87 ps, more than the hub's expected margin.
+     - minor
+     - Every path slack launched or captured at a memory is marked as an
+       estimate, and the grade's list gives each memory's worst setup and
+       hold at SS with the derate used.
+     - make memory-paths; Rowan-DM integration notes, section 8

@@ -533,3 +533,69 @@ with the flow's settings, and fails on any of the following:
 - a chain longer than 400 flops, on another clock, holding a synchronizer flop,
   not reaching its scan output, a scan flop in no chain, or one whose SE is not
   driven from scan_en.
+
+11 Speed grade at 1 GHz
+=======================
+
+11.1 Budgets
+------------
+
+The 1 GHz grade keeps the outlines, pins, memory positions, row and channels
+of sections 1 to 5, and its layout is built from the same netlist. The link
+budgets follow from the period as in section 4. Both ends of a link are
+registered and each partition keeps one flop next to each pin, so the
+top-level path gets 70% of 1,000 ps, 700 ps, and the partition the rest with
+its own clock-to-output or setup. The reset leaves one top register and fans
+out to every flop of a partition, so the partition's rst gets half the
+period, 500 ps.
+
+The bank's fec and syn budgets stay at 500 ps and 445 ps outside its pins.
+Between those pins and the hub lie the top's port buffer, about 10 um of wire
+and, on the outputs, the gate that clears them in reset. These take 50 ps at
+SS whatever the clock, so the hub keeps 550 ps on fec_* and 495 ps on syn_*.
+The following table gives the budgets at the partition pins.
+
+=======================  ===========  ===========  ===================================
+Pins                     900 MHz      1 GHz        Derivation
+=======================  ===========  ===========  ===================================
+cluster and hub links    778 ps       700 ps       70% of the period
+rst                      556 ps       500 ps       half the period
+hub fec_*                550 ps       550 ps       bank's 500 ps and 50 ps of wire
+hub syn_*                495 ps       495 ps       bank's 445 ps and 50 ps of wire
+=======================  ===========  ===========  ===================================
+
+11.2 Routed levels
+------------------
+
+The following table gives the grade's routed levels from the flow's final
+reports. Timing is on extracted wires, setup at SS and hold at SS and FF. The
+sign-off figures are in the runs (R42 to R44).
+
+===========================  ===========  ===========  ===========
+Quantity                     dm_cluster   dm_hub       rowan_dm
+===========================  ===========  ===========  ===========
+Cells (no fill)              33,886       20,838       13,077
+Cell area (um2)              4,290.1      3,354.4      1,596.8
+Utilization                  59.5%        57.4%        54.4%
+Setup slack, SS (ps)         23.1         70.3         57.1
+Engine loop slack, SS (ps)   24.5         .            .
+Hold slack, SS (ps)          34.6         24.3         36.6
+Hold slack, FF (ps)          12.8         10.6         13.1
+Hold slack, shift (ps)       12.8         10.6         10.3
+Router markers               0            0            0
+SLVT share                   13.2%        0%           0%
+===========================  ===========  ===========  ===========
+
+The cluster's utilization rose from 57.0% to 59.5% with the repair at
+placement. Its SLVT cells stand in the engines' cones, 984 to 1,172 an
+engine (R38).
+
+11.3 Grid
+---------
+
+The grade's top has its M8 and M9 straps at a pitch of 10.8 um, twice as dense
+as in section 7, with the same width, spacing and first offset. That halves
+the mesh's own resistance and the run along M7 from each M8 strap to a
+partition's landing. M7 keeps its pitch and offsets, so the feed points of the
+partitions' own IR runs are those of section 7 (signoff/dm_cluster_1ghz.sources.toml
+and dm_hub_1ghz.sources.toml, written by ``make power-sources GRADE=1ghz``).

@@ -53,7 +53,13 @@ lines are changed for the model:
 - The bounds that leave out the clock latency (scan_in and scan_out in
   functional mode, rst_n and reg_rst_n in both modes) cannot leave out the
   tree inside the model. Each port gets its own bound, moved by the latency
-  of the register at its far end.
+  of the register at its far end, counted from the clock port after its
+  driving cell.
+- The model has no tree, so it cannot give back the credit for the clock
+  path that a launching register shares with the register nearest the mean.
+  Each moved budget is widened by the credit that the flat bank gives its
+  port, which a comment line of the file states (up to 18.9 ps at 900 MHz and
+  38.6 ps at 1 GHz, at SS).
 
 The models' clock-to-output arcs hold delays without derating, and the
 derates of the file apply to them, so no other derate may be set on the
@@ -151,42 +157,36 @@ clk and reg_clk are unrelated, and the block holds every crossing between them
 internally.
 
 The models under their constraints files were compared with the flat bank
-(``make compare-models``, run M1, and M2 of release 1.0 with the same
-figures). Each port's worst setup and hold slack at
-SS and FF is taken in both modes of both revisions, once on the model in a
-netlist that holds only the bank, and once on the routed bank from the
-hand-off's netlists and parasitics under the bank's own constraints. A port
-must have a slack on both sides or on neither, and the two may differ by at
-most 3 ps. The model holds each pin's load as one capacitance and meets the
-driving cell at the pin instead of along the routed net, and each moved
-bound is rounded to 0.1 ps. The flat slack of an output includes the credit
-for the clock path that the launching register shares with the register
-nearest the mean, up to 18.9 ps at SS in functional mode and 51.2 ps on
-scan_out in shift mode. The model cannot hold it, so the flat slack is
-compared less that credit, and the model is the more pessimistic by that
-amount.
+(``make compare-models``, run M3). Each port's worst setup and hold slack is
+taken in both modes of both revisions, at SS, TT and FF in functional mode
+and at SS and FF in shift mode, once on the model in a netlist that holds
+only the bank, and once on the routed bank from the hand-off's netlists and
+parasitics under the bank's own constraints. A port must have a slack on both
+sides or on neither, and the two may differ by at most 3 ps. The model holds
+each pin's load as one capacitance and meets the driving cell at the pin
+instead of along the routed net, and each moved bound is rounded to 0.1 ps.
 
 The following table gives the worst slack of each port group on the model
 and flat for the base, in ps. Revision B is within 0.4 ps of it in every
 group. The last column is the largest difference of any port of the group
-in either revision, mode or corner, after the credit.
+in either revision, mode or corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
 fec_data, fec_valid      func   305.1 / 304.9      89.7 / 90.0        437.3 / 437.4      32.5 / 32.4        -0.4
-fec_ready                func   210.1 / 229.7      91.7 / 110.7       377.1 / 389.8      40.8 / 53.6        -0.7
-syn_*                    func   138.3 / 157.6      114.9 / 133.9      361.1 / 373.6      54.2 / 66.9        -1.1
+fec_ready                func   229.0 / 229.7      110.6 / 110.7      389.5 / 389.8      53.2 / 53.6        -0.7
+syn_*                    func   157.2 / 157.6      133.8 / 133.9      373.5 / 373.6      66.6 / 66.9        -1.1
 reg_* inputs             func   4786.4 / 4786.9    44.6 / 44.0        4865.8 / 4866.4    15.5 / 15.7        -0.9
-reg_* outputs            func   4629.2 / 4638.4    173.8 / 188.8      4790.6 / 4795.8    87.5 / 92.3        -0.6
-rst_n, reg_rst_n         func   1052.1 / 1052.3    none               1079.4 / 1079.4    none               -0.2
-scan_in                  shift  4611.1 / 4611.4    17.3 / 16.5        4776.1 / 4776.7    9.9 / 9.2          -2.3
-scan_out                 shift  4537.1 / 4557.0    84.6 / 103.7       4728.6 / 4741.2    27.9 / 40.6        -2.1
+reg_* outputs            func   4638.0 / 4638.4    188.8 / 188.8      4795.5 / 4795.8    92.4 / 92.3        -0.6
+rst_n, reg_rst_n         func   1052.0 / 1052.3    none               1079.2 / 1079.4    none               -0.3
+scan_in                  shift  4611.1 / 4611.4    17.3 / 16.5        4776.1 / 4776.7    9.9 / 9.2          -2.4
+scan_out                 shift  4556.0 / 4557.0    103.5 / 103.7      4741.0 / 4741.2    40.3 / 40.6        -1.9
 =======================  =====  =================  =================  =================  =================  =======
 
 Each cell gives the model's slack, then the flat one. In functional mode
 scan_in and scan_out have only their bounds, and their setup slack at SS is
-824.7 ps and 714.4 ps on the model against 824.8 ps and 715.6 ps flat. The
+824.5 ps and 714.7 ps on the model against 824.8 ps and 715.6 ps flat. The
 other groups have the same slack in shift mode as in functional mode, apart
 from the setup slack of the clk ports, whose period is then 10 ns.
 
@@ -274,3 +274,105 @@ and memory timing figure that includes them is an estimate. These are the
 power and drop figures of section 5, and the memories' own delays at SS and
 FF, which are the typical values with 10% taken each way. All other figures
 come from sign-off runs on extracted parasitics.
+
+8 Speed grade at 1 GHz
+======================
+
+The 1 GHz grade is a drop-in for the 900 MHz bank at 4.0 GBd. Its outline,
+pins, supply straps on M9 as far as the DSP's grid sees them, scan chains,
+ports, registers and behaviour are those of sections 2 and 4 and of the
+interface document, and only the clk period and the figures below differ.
+``make handoff GRADE=1ghz`` writes its views to build/1ghz/handoff/base and
+build/1ghz/handoff/revb, with the file names of section 1, and section 6
+applies to its revisions in the same way.
+
+8.1 What differs
+----------------
+
+The following table gives what differs from the 900 MHz grade.
+
+==============================  =======================  =======================
+Item                            900 MHz                  1 GHz
+==============================  =======================  =======================
+clk period at SS                1,111 ps                 1,000 ps
+Port budgets                    section 3                the same, in absolute time
+SLVT share, cluster             0%                       13.2%
+SLVT share, hub and top         0%                       0%
+M8 and M9 strap pitch           21.6 um                  10.8 um
+M9 straps, each net             23                       45, first centres as in
+                                                         section 2
+Views to take                   build/handoff            build/1ghz/handoff
+==============================  =======================  =======================
+
+The M9 straps keep their width (1.6 um) and first centres (VSS at x 6.080 um,
+VDD at x 8.680 um), and the 1 GHz grade adds one strap of each net between
+each pair of the 900 MHz grade's, so a grid that meets the 900 MHz straps
+meets these.
+
+8.2 Clock insertion
+-------------------
+
+The table gives the insertion delay from the clk pin over all 14,693 clk
+registers and the 84 reg_clk registers, from the flat clock tree report of
+run C8 on extracted parasitics.
+
+======  ===========================  ==========  ==========================
+Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
+======  ===========================  ==========  ==========================
+SS      338.3 to 378.9 ps            40.5 ps     103.6 ps
+TT      261.4 to 286.8 ps            25.5 ps     76.6 ps
+FF      218.1 to 235.5 ps            17.4 ps     61.1 ps
+======  ===========================  ==========  ==========================
+
+8.3 Memory paths
+----------------
+
+The memories' views are typical only, so the slack of every path launched or
+captured at a memory is an estimate. The constraints derate the memory cells
+by 1.10 late and 0.90 early. The table gives the worst setup and hold slack at
+SS into and out of each kind of memory, over all its instances, from ``make
+memory-paths`` on the grade's final layouts.
+
+====================  =====================  ===========  ===========
+Memory                Use                    Setup ps     Hold ps
+====================  =====================  ===========  ===========
+fakeram7_64x21, in    payload buffer         372.0        85.7
+fakeram7_64x21, out   payload buffer         233.3        181.6
+fakeram7_64x28, in    composition table      678.4        75.6
+fakeram7_64x28, out   composition table      621.4        187.6
+fakeregfile_128x64,   corner turn            373.6        78.8
+in
+fakeregfile_128x64,   corner turn            536.3        201.2
+out
+====================  =====================  ===========  ===========
+
+The least setup margin, 233.3 ps on the payload buffer's read data, is more
+than twice the 87 ps that a memory would lose if it slowed from TT to SS as
+the cells do.
+
+8.4 Timing at the boundary
+--------------------------
+
+The port budgets are those of section 3, and the models and their
+constraints are made and used in the same way. The table gives the worst
+slack of each port group on the model and flat for the base at 1 GHz, in ps,
+from run M3. Revision B's group figures differ from the base by up to 16.7 ps
+(scan_out in shift mode at FF), and the last column is the largest difference
+between model and flat in either revision, mode or corner.
+
+=======================  =====  =================  =================  =================  =================  =======
+Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
+=======================  =====  =================  =================  =================  =================  =======
+fec_data, fec_valid      func   199.3 / 199.0      89.4 / 89.8        326.2 / 326.3      32.3 / 32.4        -0.4
+fec_ready                func   164.3 / 165.0      134.6 / 134.6      308.5 / 308.9      56.3 / 56.7        -0.7
+syn_*                    func   13.8 / 14.3        159.9 / 159.9      235.2 / 235.4      68.7 / 69.0        -1.3
+reg_* inputs             func   4800.2 / 4799.3    34.7 / 36.8        4873.8 / 4872.9    11.6 / 13.8        -2.2
+reg_* outputs            func   4614.8 / 4617.0    211.0 / 209.3      4783.5 / 4785.9    105.8 / 104.1      -2.5
+rst_n, reg_rst_n         func   924.4 / 925.1      none               958.7 / 959.3      none               -0.7
+scan_in                  shift  4613.8 / 4614.1    16.8 / 16.6        4775.1 / 4775.7    8.7 / 8.6          -2.5
+scan_out                 shift  4601.1 / 4602.2    102.8 / 103.0      4757.6 / 4757.5    40.8 / 41.0        -2.4
+=======================  =====  =================  =================  =================  =================  =======
+
+The syn_* outputs keep 14.3 ps of their 445 ps budget at SS. Their worst path
+(syn_data[102]) leaves the top's reset-gate register, which blocks the
+outputs while the clk domain is in reset.

@@ -386,3 +386,100 @@ no new register, so the clock tree and scan chains are untouched. Placement
 legalizes only the new cells while every base cell is locked, and only the
 nets whose pins changed are routed again. The cluster's instance count bounds
 the change at 2% (about 640 cells).
+
+8 Speed grade at 1 GHz
+======================
+
+8.1 Scope
+---------
+
+The 1 GHz grade is a drop-in for the 900 MHz bank at 16 levels per cycle,
+4.0 GBd. It lays out the released netlist, synthesized from the RTL of
+release 1.0 at the 900 MHz constraints, in the released outlines, with the
+same pins, memory positions, partition row and channels, in both revisions.
+Only clk changes, to 1,000 ps at SS. The register port and scan shift stay at
+100 MHz, and every other target stays as section 5 and the requirements give
+it. The grade is built with ``make GRADE=1ghz`` into ``build/1ghz``, beside the
+900 MHz grade. The following table gives its configurations.
+
+=====================  ===============================  ================================
+Configuration          Constraints (func, shift)        Revision
+=====================  ===============================  ================================
+dm_cluster_1ghz        dm_cluster_1ghz, dm_cluster      base
+dm_hub_1ghz            dm_hub_1ghz, dm_hub              base and B
+rowan_dm_1ghz          rowan_dm_1ghz, rowan_dm_1ghz     base
+dm_cluster_1ghz_revb   dm_cluster_1ghz, dm_cluster      B, ECO on dm_cluster_1ghz
+rowan_dm_1ghz_revb     rowan_dm_1ghz, rowan_dm_1ghz     B, top of rowan_dm_1ghz
+=====================  ===============================  ================================
+
+The partitions' shift constraints are those of the 900 MHz grade, since they
+name no core period. The top's shift constraints bound the asynchronous
+inputs by the functional period, so the grade has its own.
+
+Synthesized at 1,000 ps, the cluster grew from 4,009 to 4,288 um2 of cells
+(7%), which would start the released outline at 57% instead of 54%. The grade
+therefore closes timing in layout, on the released netlist.
+
+8.2 Budgets
+-----------
+
+The port budgets keep their absolute values, and the link budgets follow the
+period. The following table gives the functional budgets at 1,000 ps, which
+the floorplan document derives (Rowan-DM floorplan, clocks and power, section
+11).
+
+==========================  ==============  ==============  ===============================
+Budget                      900 MHz         1 GHz           Rule
+==========================  ==============  ==============  ===============================
+clk period                  1,111 ps        1,000 ps        .
+fec input, fec_ready        500 ps          500 ps          absolute
+syn output                  445 ps          445 ps          absolute
+hub fec, hub syn            550, 495 ps     550, 495 ps     bank budget and 50 ps of wire
+partition links             778 ps          700 ps          70% of the period
+partition rst               556 ps          500 ps          half the period
+register port               5 ns            5 ns            absolute, reg_clk
+scan ports (shift)          5 ns            5 ns            half the shift period
+==========================  ==============  ==============  ===============================
+
+8.3 Threshold flavour
+---------------------
+
+SLVT is assigned by slack in layout, never by synthesis or as a library
+default. The cluster repairs setup at placement with LVT first (sizing,
+buffering and small rebuilt cones), and then swaps LVT cells to their SLVT
+twins round by round: each round takes every cell within 10 ps of the worst
+slack, until setup reaches +20 ps or the cell's group has spent its budget.
+The swap runs after global placement, after the clock tree and on global
+routes, and hold is repaired at SS and FF after each swap to the flow's margin
+of 15 ps. Clock-tree cells and clock gates keep LVT.
+
+The budget comes from the engines' cones in the released layout (runs, R38).
+Each cone holds about 7,200 cells, of which about 4,500 miss at 1,000 ps, too
+many for the cap of 25% if all were swapped. A swap by slack on the grade's
+first tree closed the cluster with 6,156 cells, about 1,540 an engine. Each
+engine cone therefore has a budget of 1,800 SLVT cells and the rest of the
+cluster 400, 7,600 in all, which is 23% of the cluster. The hub and the top
+meet 1,000 ps with LVT alone.
+
+8.4 Power and drop
+------------------
+
+Dynamic power rises with the clock. The grade's limits scale the memories'
+power of the requirements with the clock, to 1.34 mW for each 64x21 and 64x28
+memory and 3.89 mW for each 128x64 memory, and sign-off adds these to each
+memory's own Liberty power as in the 900 MHz grade. The 900 MHz top dropped
+1.88% on VDD at the hub's memories, which scales to about 2.1% at 1 GHz
+against the top's 2%. The grade's top therefore has its M8 and M9 mesh at a
+pitch of 10.8 um instead of 21.6 um. M7 keeps its pitch of 5.4 um, so the
+partitions' feed points, and their own IR runs, are those of the 900 MHz
+grade.
+
+8.5 Memory paths
+----------------
+
+The memories' views are typical only (218 ps access at every corner), and the
+constraints derate their cells by 1.10 late and 0.90 early. Every slack of a
+path launched or captured at a memory is therefore an estimate.
+``make memory-paths`` lists the worst setup and hold at SS into and out of
+each memory of the partitions. The integration notes give the grade's list
+(section 8).
