@@ -14,53 +14,61 @@ runs/signoff.csv holds the figures that sign-off recorded.
 
 The table lists the runs in order, with the commit that each was made on.
 
-=====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
-Run    Level       Stage        Commit    WNS ps    TNS ps   Hold ps   Overflow  DRC     Core um2   Record
-=====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
-R01    dm_cluster  placement    8ec459a   +23.9     0        .         0         .       7,850      r01_trial_placement
-R01    dm_hub      placement    8ec459a   +134.7    0        .         0         .       7,881      r01_trial_placement
-R01    rowan_dm    placement    8ec459a   +153.4    0        .         0         .       25,020     r01_trial_placement
-R02    dm_cluster  final        fad8322   +15.5     0        +9.7      0         0       7,850      r02_first_routes
-R02    dm_hub      final        fad8322   +140.3    0        +10.7     0         0       7,881      r02_first_routes
-R02    rowan_dm    final        fad8322   +146.1    0        +3.6      0         0       25,020     r02_first_routes
-R03    dm_cluster  sign-off     08c34fe   +24.1     0        +10.4     .         0       7,850      r03_first_signoff
-R04    dm_hub      sign-off     08c34fe   +124.8    0        +11.6     .         0       7,881      r03_first_signoff
-R06    dm_cluster  sign-off     8aeb06e   +13.5     0        +12.0     .         0       7,850      r06_signoff_round
-R07    dm_hub      power, ir    1046678   +142.7    0        +9.7      .         .       7,881      r06_signoff_round
-R08    rowan_dm    sign-off     fd7724d   +152.4    0        +4.0      .         0       25,020     r06_signoff_round
-R09    dm_hub      sign-off     f68999c   +142.7    0        +9.7      .         0       7,881      r06_signoff_round
-R10    rowan_dm    lvs, slack   f68999c   +161.9    0        +4.4      .         .       25,020     r06_signoff_round
-R11    dm_cluster  power, ir    trial     +31.6     0        +13.1     .         .       7,850      r11_cluster_closure
-R12    dm_cluster  power, ir    trial     .         .        .         .         .       7,827      r11_cluster_closure
-R13    dm_cluster  power, ir    8c3e89a   .         .        .         .         .       7,827      r11_cluster_closure
-R14    dm_cluster  sign-off     8c3e89a   +35.7     0        +13.5     .         0       7,827      r11_cluster_closure
-R15    rowan_dm    final        trial     +183.9    0        +7.6      0         1       .          r11_cluster_closure
-R16    dm_cluster  sign-off     0f315d1   +25.1     0        +10.8     .         0       7,827      r11_cluster_closure
-R17    dm_hub      sign-off     0f315d1   +117.1    0        +10.4     .         0       7,881      r11_cluster_closure
-R18    rowan_dm    sign-off     0f315d1   +224.2    0        +4.7      .         10      78,617     r11_cluster_closure
-E1     dm_cluster  ECO, final   48d5a0b   +23.7     0        +10.5     0         0       7,827      e1_revision_b
-R19    dm_cluster  sign-off     68b257b   +30.5     0        +11.0     .         0       7,827      r19_clean_signoff
-R20    dm_hub      sign-off     68b257b   +125.5    0        +8.4      .         0       7,881      r19_clean_signoff
-R21    rowan_dm    sign-off     68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
-R22    dm_cluster  sign-off, B  68b257b   +30.5     0        +10.7     .         0       7,827      r19_clean_signoff
-R23    rowan_dm    sign-off, B  68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
-R24    dm_cluster  sign-off     575695b   +30.5     0        +11.0     .         0       7,827      r24_clean_signoff
-R25    dm_hub      sign-off     575695b   +125.5    0        +8.4      .         0       7,881      r24_clean_signoff
-R26    rowan_dm    sign-off     575695b   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
-R27    dm_cluster  sign-off, B  575695b   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
-R28    dm_cluster  sign-off, B  4d05066   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
-R29    rowan_dm    sign-off, B  4d05066   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
-D1     all three   drc, seeds   07ba5b7   .         .        .         .         0       .          r24_clean_signoff
-R30    dm_cluster  release      33e474f   +30.5     0        +11.0     .         0       7,827      r30_release
-R31    dm_cluster  release, B   33e474f   +30.5     0        +10.7     .         0       7,827      r30_release
-R32    dm_hub      sign-off     cc859e8   +125.5    0        +8.4      .         0       7,881      r30_release
-R33    dm_cluster  release      51aec3a   +30.5     0        +11.0     .         0       7,827      r30_release
-R34    dm_hub      release      51aec3a   +125.5    0        +8.4      .         0       7,881      r30_release
-R35    rowan_dm    release      51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
-R36    dm_cluster  release, B   51aec3a   +30.5     0        +10.7     .         0       7,827      r30_release
-R37    rowan_dm    release, B   51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
-D2     all three   drc, seeds   51aec3a   .         .        .         .         0       .          r30_release
-=====  ==========  ===========  ========  ========  =======  ========  ========  ======  =========  =====================
+=====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
+Run    Level       Stage            Commit    WNS ps    TNS ps   Hold ps   Overflow  DRC     Core um2   Record
+=====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
+R01    dm_cluster  placement        8ec459a   +23.9     0        .         0         .       7,850      r01_trial_placement
+R01    dm_hub      placement        8ec459a   +134.7    0        .         0         .       7,881      r01_trial_placement
+R01    rowan_dm    placement        8ec459a   +153.4    0        .         0         .       25,020     r01_trial_placement
+R02    dm_cluster  final            fad8322   +15.5     0        +9.7      0         0       7,850      r02_first_routes
+R02    dm_hub      final            fad8322   +140.3    0        +10.7     0         0       7,881      r02_first_routes
+R02    rowan_dm    final            fad8322   +146.1    0        +3.6      0         0       25,020     r02_first_routes
+R03    dm_cluster  sign-off         08c34fe   +24.1     0        +10.4     .         0       7,850      r03_first_signoff
+R04    dm_hub      sign-off         08c34fe   +124.8    0        +11.6     .         0       7,881      r03_first_signoff
+R06    dm_cluster  sign-off         8aeb06e   +13.5     0        +12.0     .         0       7,850      r06_signoff_round
+R07    dm_hub      power, ir        1046678   +142.7    0        +9.7      .         .       7,881      r06_signoff_round
+R08    rowan_dm    sign-off         fd7724d   +152.4    0        +4.0      .         0       25,020     r06_signoff_round
+R09    dm_hub      sign-off         f68999c   +142.7    0        +9.7      .         0       7,881      r06_signoff_round
+R10    rowan_dm    lvs, slack       f68999c   +161.9    0        +4.4      .         .       25,020     r06_signoff_round
+R11    dm_cluster  power, ir        trial     +31.6     0        +13.1     .         .       7,850      r11_cluster_closure
+R12    dm_cluster  power, ir        trial     .         .        .         .         .       7,827      r11_cluster_closure
+R13    dm_cluster  power, ir        8c3e89a   .         .        .         .         .       7,827      r11_cluster_closure
+R14    dm_cluster  sign-off         8c3e89a   +35.7     0        +13.5     .         0       7,827      r11_cluster_closure
+R15    rowan_dm    final            trial     +183.9    0        +7.6      0         1       .          r11_cluster_closure
+R16    dm_cluster  sign-off         0f315d1   +25.1     0        +10.8     .         0       7,827      r11_cluster_closure
+R17    dm_hub      sign-off         0f315d1   +117.1    0        +10.4     .         0       7,881      r11_cluster_closure
+R18    rowan_dm    sign-off         0f315d1   +224.2    0        +4.7      .         10      78,617     r11_cluster_closure
+E1     dm_cluster  ECO, final       48d5a0b   +23.7     0        +10.5     0         0       7,827      e1_revision_b
+R19    dm_cluster  sign-off         68b257b   +30.5     0        +11.0     .         0       7,827      r19_clean_signoff
+R20    dm_hub      sign-off         68b257b   +125.5    0        +8.4      .         0       7,881      r19_clean_signoff
+R21    rowan_dm    sign-off         68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
+R22    dm_cluster  sign-off, B      68b257b   +30.5     0        +10.7     .         0       7,827      r19_clean_signoff
+R23    rowan_dm    sign-off, B      68b257b   +142.4    0        +12.3     .         0       78,617     r19_clean_signoff
+R24    dm_cluster  sign-off         575695b   +30.5     0        +11.0     .         0       7,827      r24_clean_signoff
+R25    dm_hub      sign-off         575695b   +125.5    0        +8.4      .         0       7,881      r24_clean_signoff
+R26    rowan_dm    sign-off         575695b   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
+R27    dm_cluster  sign-off, B      575695b   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
+R28    dm_cluster  sign-off, B      4d05066   +30.5     0        +10.7     .         0       7,827      r24_clean_signoff
+R29    rowan_dm    sign-off, B      4d05066   +142.4    0        +12.3     .         0       78,617     r24_clean_signoff
+D1     all three   drc, seeds       07ba5b7   .         .        .         .         0       .          r24_clean_signoff
+R30    dm_cluster  release          33e474f   +30.5     0        +11.0     .         0       7,827      r30_release
+R31    dm_cluster  release, B       33e474f   +30.5     0        +10.7     .         0       7,827      r30_release
+R32    dm_hub      sign-off         cc859e8   +125.5    0        +8.4      .         0       7,881      r30_release
+R33    dm_cluster  release          51aec3a   +30.5     0        +11.0     .         0       7,827      r30_release
+R34    dm_hub      release          51aec3a   +125.5    0        +8.4      .         0       7,881      r30_release
+R35    rowan_dm    release          51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
+R36    dm_cluster  release, B       51aec3a   +30.5     0        +10.7     .         0       7,827      r30_release
+R37    rowan_dm    release, B       51aec3a   +142.4    0        +12.3     .         0       78,617     r30_release
+D2     all three   drc, seeds       51aec3a   .         .        .         .         0       .          r30_release
+R38    dm_cluster  1 GHz, route     6cc2ec6   +23.1     0        +12.8     0         0       7,827      r38_grade_trial
+R39    dm_cluster  1 GHz, sign-off  6cc2ec6   +28.6     0        +12.7     .         0       7,827      r39_grade_signoff
+R40    dm_hub      1 GHz, sign-off  6cc2ec6   +89.0     0        +10.8     .         0       7,881      r39_grade_signoff
+R42    dm_cluster  1 GHz, sign-off  49f6fe2   +28.6     0        +12.7     .         0       7,827      r39_grade_signoff
+R43    dm_hub      1 GHz, sign-off  8a1ad31   +89.0     0        +10.8     .         0       7,881      r39_grade_signoff
+R44    rowan_dm    1 GHz, sign-off  8a1ad31   +51.8     0        +10.0     .         0       78,617     r39_grade_signoff
+R45    dm_cluster  1 GHz, B         8a1ad31   +20.1     0        +12.2     .         0       7,827      r39_grade_signoff
+R46    rowan_dm    1 GHz, B         ba9359c   +51.8     0        +10.0     .         0       78,617     r39_grade_signoff
+=====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
 router's checker (flow). A dot marks a figure that the run does not give.
@@ -82,6 +90,7 @@ B3     f68999c   dm_hub                  12 pass     .              24 of 30    
 B4     33067f6   dm_hub, with its bench  12 and 7    100%, 100%     28 of 30    19 of 20
 B5     ae7ed51   dm_cluster, revision B  12 pass     .              26 of 30    20 of 20
 B6     0db0211   dm_hub, its own bench   8 pass      100%, 100%     28 of 30    19 of 20
+R41    8805f80   late run, later holds   2 pass      .              .           .
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -179,3 +188,11 @@ r30_release) on the release databases, which are byte for byte the layouts
 of C4. ``make checks`` (C6) passed all five checks with the figures of C4,
 ``make compare-views`` (C7) gave the rows of C5, and ``make compare-models``
 (M2) passed in all eight runs with the largest difference 2.3 ps, as in M1.
+
+C8 and M3 ran on the 1 GHz grade's databases of R42 to R46 (record
+r39_grade_signoff). ``make checks GRADE=1ghz`` (C8) passed all five checks:
+flat setup +14.3 ps and hold +11.2 ps, clk insertion 378.9 ps and skew
+40.5 ps at SS, and SLVT 13.18% in each cluster. ``make compare-models`` (M3)
+passed all ten runs of each grade after the model constraints took each
+port's clock credit, with the largest difference 2.4 ps at 900 MHz and
+2.5 ps at 1 GHz.
