@@ -376,3 +376,25 @@ scan_out                 shift  4601.1 / 4602.2    102.8 / 103.0      4757.6 / 4
 The syn_* outputs keep 14.3 ps of their 445 ps budget at SS. Their worst path
 (syn_data[102]) leaves the top's reset-gate register, which blocks the
 outputs while the clk domain is in reset.
+
+8.5 Power and drop
+------------------
+
+The table gives the power in the sustained workload at TT (0.7 V) and the
+worst drop of each level at 1 GHz, from runs R42 to R46, in the form of
+section 5. The IR runs load each 64x21 and 64x28 memory with its own Liberty
+power plus 1.34 mW, and each 128x64 memory with its own plus 3.89 mW, the
+requirements' memory power scaled to 1 GHz.
+
+=================  ============  =============  =============  =============
+Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
+=================  ============  =============  =============  =============
+dm_cluster         25.1          35.8           0.94%          0.65%
+dm_hub             50.8          72.5           0.65%          0.61%
+rowan_dm, base     154.3         220.5          1.37%          1.00%
+rowan_dm, rev. B   154.5         220.7          1.37%          1.00%
+=================  ============  =============  =============  =============
+
+The bank's figure holds the four clusters and the hub (151.0 mW) and the
+top's own logic (3.3 mW). The top's worst point lies on the hub, as at
+900 MHz, and the denser mesh keeps it under the 900 MHz grade's drop.
