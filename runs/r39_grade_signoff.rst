@@ -91,6 +91,13 @@ FF, SLVT 13.18% in each cluster and 0% in the hub and the top, and the
 floorplan targets. The flat worst path lies inside a cluster, and every
 path through a partition pin has at least 106.9 ps of setup slack (DR-17).
 
+``make compare-views GRADE=1ghz`` set the top on its partitions' views beside
+the flat run. Every row between a partition and another partition or the
+top's registers agreed within 0.7 ps, and the hub's port rows differed by up
+to +16.4 ps (fec_data hold) and -13.1 ps (fec_ready hold) at SS, because
+their budgets count from different reference registers on the views and
+flat (Rowan-DM integration notes, section 1).
+
 The model comparison (M3) first failed at 1 GHz on two kinds of port. The
 syn_* ports missed by up to -20.5 ps, because two flat paths with nearly
 equal slack and credits of 18.9 and 38.6 ps reach each of them and the
