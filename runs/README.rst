@@ -68,6 +68,12 @@ R43    dm_hub      1 GHz, sign-off  8a1ad31   +89.0     0        +10.8     .    
 R44    rowan_dm    1 GHz, sign-off  8a1ad31   +51.8     0        +10.0     .         0       78,617     r39_grade_signoff
 R45    dm_cluster  1 GHz, B         8a1ad31   +20.1     0        +12.2     .         0       7,827      r39_grade_signoff
 R46    rowan_dm    1 GHz, B         ba9359c   +51.8     0        +10.0     .         0       78,617     r39_grade_signoff
+D3     partitions  1 GHz, drc, 2    b7cb258   .         .        .         .         0       .          r47_release_1_1
+R47    dm_cluster  1 GHz, release   7d206b4   +28.6     0        +12.7     .         0       7,827      r47_release_1_1
+R48    dm_hub      1 GHz, release   7d206b4   +89.0     0        +10.8     .         0       7,881      r47_release_1_1
+R49    rowan_dm    1 GHz, release   7d206b4   +51.8     0        +10.0     .         0       78,617     r47_release_1_1
+R50    dm_cluster  1 GHz, rel., B   7d206b4   +20.1     0        +12.2     .         0       7,827      r47_release_1_1
+R51    rowan_dm    1 GHz, rel., B   7d206b4   +51.8     0        +10.0     .         0       78,617     r47_release_1_1
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -196,3 +202,9 @@ flat setup +14.3 ps and hold +11.2 ps, clk insertion 378.9 ps and skew
 passed all ten runs of each grade after the model constraints took each
 port's clock credit, with the largest difference 2.4 ps at 900 MHz and
 2.5 ps at 1 GHz.
+
+C9, M4, M5 and V1 ran inside the release pass of commit 7d206b4 (record
+r47_release_1_1). The own checks (C9) and the 1 GHz model comparison (M4)
+gave the figures of C8 and M3. M5 compared the rebuilt 900 MHz grade's
+models with flat timing (all ten passed, 2.4 ps at most), and V1 checked its
+layouts and views against the sums of release 1.0 (51 of 51 identical).
