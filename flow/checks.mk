@@ -228,6 +228,24 @@ memory-paths: $(foreach block,dm_cluster dm_hub,$(BUILD)/$(block)/6_final.odb)
 	done
 
 # ----------------------------------------------------------------------------
+# Engine cones at 1 GHz
+# ----------------------------------------------------------------------------
+
+# The released cluster's engine cones and their cells that miss at 1,000 ps,
+# at placement and on the final layout, from which the 1 GHz grade's SLVT
+# budget was set. It reads the 900 MHz grade's layouts.
+.PHONY: loop-cone
+loop-cone: build/dm_cluster/3_place.odb build/dm_cluster/6_final.odb
+	@mkdir -p build/checks/loop_cone
+	@for stage in 3_place 6_final; do \
+	    LEVEL=dm_cluster BUILD_DIR=build/dm_cluster FLOW_HOME=$(FLOW_HOME) SDC=constraints/dm_cluster_1ghz.func.sdc \
+	    CONE_DATABASE=build/dm_cluster/$$stage.odb CONE_TREE_BUILT=$$([ $$stage = 6_final ] && echo 1 || echo 0) \
+	    CONE_REPORT=build/checks/loop_cone/$$stage.rpt \
+	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/loop_cone.tcl > build/checks/loop_cone/$$stage.log 2>&1 \
+	    || { tail -n 20 build/checks/loop_cone/$$stage.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Cell flavour, utilization and outline
 # ----------------------------------------------------------------------------
 

@@ -10,8 +10,9 @@ reset at 500 ps). The hub and the top were carried along without a change.
 1 Loop cone in the released layout
 ==================================
 
-``scripts/loop_cone.tcl`` timed the released 900 MHz cluster (R33's
-databases, rebuilt byte for byte) against the 1,000 ps constraints and
+``make loop-cone`` (scripts/loop_cone.tcl) timed the released 900 MHz
+cluster, rebuilt with its GDS identical to R33's, against the 1,000 ps
+constraints and
 counted each engine's cone: every cell in the fan-in of the engine's
 registers, up to the registers before them. The table gives the cone and its
 cells that miss by more than each margin, at placement (ideal clocks) and on
