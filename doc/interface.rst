@@ -18,7 +18,7 @@ change on the rising edge of the clock named in the last column.
 ========================  =====  =====  =========  ==========================================
 Port                      Dir    Width  Clock      Function
 ========================  =====  =====  =========  ==========================================
-clk                       in     1      .          core clock, 1111 ps
+clk                       in     1      .          core clock, 1111 ps (1000 ps in the 1 GHz grade)
 rst_n                     in     1      async      core reset, active low
 fec_data                  in     128    clk        input beat, bit 0 first in the stream
 fec_valid                 in     1      clk        fec_data holds a beat
