@@ -77,8 +77,8 @@ than covers the rise.
 The ECO on the 1 GHz cluster (R45) added the 80 inverters of revision B and
 moved no cell, 0.24% of 33,886 cells against 677, with no change to the
 frozen ports, tree, placement, pins, pin order or outline. Its loop closes
-at +20.1 ps at sign-off (+24.3 ps in the flow's report), and eqcheck proved
-the routed ECO equal to the revision-B RTL.
+at +20.1 ps at sign-off (+24.3 ps in the flow's report), and the equivalence
+checker proved the routed ECO equal to the revision-B RTL.
 
 3 Own checks and comparisons
 ============================
