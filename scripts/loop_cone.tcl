@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source $flow_dir/lib/stages.tcl
 source $flow_dir/$level/setup.tcl
 
 read_technology
@@ -44,17 +45,6 @@ proc logic_cells {cells} {
   return $found
 }
 
-proc worst_pin_slack {cell} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 set margins {0 -20 -40 -60 -80}
 line [format "%-16s %9s %6s   %s" engine registers cone "cells with slack below [join $margins { }] ps"]
 set all_failing {}
@@ -77,7 +67,7 @@ dict for {engine registers} $engine_registers {
   foreach margin $margins {
     set count 0
     foreach cell $combinational {
-      if {[worst_pin_slack $cell] < $margin} {
+      if {[cell_slack $cell] < $margin} {
         incr count
         if {$margin == 0} {
           lappend all_failing [get_full_name $cell]
@@ -93,7 +83,7 @@ dict for {engine registers} $engine_registers {
 set level_failing 0
 set level_cells [logic_cells [get_cells *]]
 foreach cell $level_cells {
-  if {![get_property $cell is_sequential] && [worst_pin_slack $cell] < 0} {
+  if {![get_property $cell is_sequential] && [cell_slack $cell] < 0} {
     incr level_failing
   }
 }
