@@ -96,6 +96,14 @@ the rest of the cluster none. The loop's routed slack was +24.5 ps, the
 router found no DRC marker, and the row utilization rose from 56.2% (the
 released cluster) to 58.8%.
 
+The following picture shows the routed cluster of trial 1, which sign-off
+took as it stands (R42). The engines fill the core between the payload
+buffers on the west and east edges and the composition table on the south
+edge.
+
+.. image:: images/dm_cluster_r42.png
+   :alt: Routed 1 GHz cluster: four engines between the payload buffers, composition table at the south edge
+
 4 Decision
 ==========
 

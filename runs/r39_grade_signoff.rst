@@ -74,6 +74,13 @@ the same place as in the 900 MHz grade, on the hub (439.4, 108.2 um), now at
 the bank's power rose from 139.3 to 154.3 mW. The denser mesh thus more
 than covers the rise.
 
+The following picture shows the routed 1 GHz top (R44): the partition row
+along the north edge and the top logic, trunk and links in the south strip,
+with the supply mesh left out.
+
+.. image:: images/rowan_dm_r44.png
+   :alt: Routed 1 GHz top level: four clusters and the hub in a row, top logic in the south strip
+
 The ECO on the 1 GHz cluster (R45) added the 80 inverters of revision B and
 moved no cell, 0.24% of 33,886 cells against 677, with no change to the
 frozen ports, tree, placement, pins, pin order or outline. Its loop closes

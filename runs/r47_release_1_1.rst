@@ -101,5 +101,13 @@ release 1.0's runs R33 to R37 stand for it.
 
 The grade's coverage and mutant draws at the cluster and the top did not
 run, since they stop on the late run. DRC checked the deck's drawn windows
-only; one more draw on each partition of the grade (D3, ``--seed 2``) found
-no judged marker either.
+only. One more draw on each partition of the grade (D3, ``signoff run
+--only drc --seed 2``) found no judged marker either, with these notes::
+
+    PASS  drc  3 of 3 items passed (dm_cluster_1ghz)
+          note: the deck ran on 36 of the die's 90 windows; --seed draws others
+    PASS  drc  3 of 3 items passed (dm_hub_1ghz)
+          note: the deck ran on 36 of the die's 100 windows; --seed draws others
+
+The release's layouts are byte for byte those of R42 to R46, so the
+pictures of records R38 and R39 show them.
