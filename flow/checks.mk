@@ -72,6 +72,43 @@ else
 endif
 
 # ----------------------------------------------------------------------------
+# Bench at other clk periods
+# ----------------------------------------------------------------------------
+
+# Every run of the bank's and the hub's design files on the RTL, base and
+# revision B, with the clk period replaced. The register port stays on its
+# own 10 ns clock, so the runs move the ratio of the two clocks.
+BENCH_PERIODS ?= 0.8 1.0 1.111 1.25
+PERIOD_DESIGNS = bank=designs/rowan_dm.json revb=$(BUILD)/revb/designs/rowan_dm.json hub=designs/dm_hub.json
+
+.PHONY: bench-periods late-bad-inputs
+bench-periods: revb-rtl
+	@status=0; for entry in $(PERIOD_DESIGNS); do \
+	    echo "== $${entry%%=*}"; \
+	    $(PYTHON) scripts/bench_periods.py $${entry#*=} $(CHECKS)/periods/$${entry%%=*} $(BENCH_PERIODS) \
+	        --jobs $(THREADS) | tail -n 1 || status=1; \
+	done; exit $$status
+
+# Bad inputs for the late run, each on a copy of the checkout. Every late run
+# must stop on each of them, with the bench's message that goes with it.
+LATE_BAD_INPUTS := tests/cases/late_hold_one_beat_late.patch=past.the.hold \
+                   tests/cases/late_signs_half_done.patch=delivered.with
+
+late-bad-inputs:
+	@status=0; for entry in $(LATE_BAD_INPUTS); do \
+	    patch_file=$${entry%%=*}; name=$$(basename $$patch_file .patch); copy=$(CHECKS)/late_bad/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb tests designs $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch_file || { status=1; continue; }; \
+	    ( cd $$copy && $(PYTHON) $(CURDIR)/scripts/bench_periods.py designs/rowan_dm.json out $(BENCH_PERIODS) \
+	        --test late --jobs $(THREADS) ) > $$copy/summary.log 2>&1; \
+	    runs=$$(grep -c '^+test=late' $$copy/summary.log); \
+	    caught=$$(grep '^+test=late' $$copy/summary.log | grep -c "FAIL.*$${entry#*=}"); \
+	    echo "$$name: $$caught of $$runs late runs stopped"; \
+	    grep '^+test=late' $$copy/summary.log; \
+	    [ $$runs -gt 0 ] && [ $$caught -eq $$runs ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Flat timing and clock tree of the bank
 # ----------------------------------------------------------------------------
 

@@ -1609,7 +1609,10 @@ module rowan_dm_tb;
     $display("late: input held at the first bit of frames %0d to %0d", first + 1, first + LATE_FRAMES);
     drain();
 
-    // Sign holds
+    // Sign holds. The input is held before the enable, as for the payload
+    // holds, because the bank takes beats while the enable's write is
+    // acknowledged on reg_clk, and their number grows with the clk rate.
+    input_paused = 1'b1;
     schedule.delete();
     for (int position = 0; position < SPLIT_SCHEDULE_LENGTH; position++)
       schedule.push_back(SPLIT_SCHEDULE[position]);

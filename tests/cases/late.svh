@@ -12,7 +12,7 @@ localparam int LATE_HOLD       = 24;
 
 // Sign holds. The frame at k = 64 moves the stream half a beat. Frames 0 to
 // 2 of every other group of three are held, counted from the first frame
-// of the schedule, late enough that the input has not passed them.
+// of the schedule.
 localparam int SPLIT_COUNTS [4]        = '{40, 40, 24, 24};
 localparam int SPLIT_K                 = 64;
 localparam int SPLIT_SUBCARRIER        = 4;
