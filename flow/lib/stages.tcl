@@ -208,7 +208,9 @@ proc swap_vt_by_slack {stage} {
   puts $report [format "setup %.1f ps before, %.1f ps after, SLVT share %.2f %%" $start \
     [sta::worst_slack -max] [dict get [area_summary] slvt_share]]
   close $report
-  puts [read [open $build_dir/reports/$stage.vt_swap.rpt]]
+  set report [open $build_dir/reports/$stage.vt_swap.rpt]
+  puts [read $report]
+  close $report
 }
 
 # ----------------------------------------------------------------------------
