@@ -83,10 +83,13 @@ PERIOD_DESIGNS = bank=designs/rowan_dm.json revb=$(BUILD)/revb/designs/rowan_dm.
 
 .PHONY: bench-periods late-bad-inputs
 bench-periods: revb-rtl
+	@mkdir -p $(CHECKS)/periods
 	@status=0; for entry in $(PERIOD_DESIGNS); do \
-	    echo "== $${entry%%=*}"; \
-	    $(PYTHON) scripts/bench_periods.py $${entry#*=} $(CHECKS)/periods/$${entry%%=*} $(BENCH_PERIODS) \
-	        --jobs $(THREADS) | tail -n 1 || status=1; \
+	    name=$${entry%%=*}; \
+	    $(PYTHON) scripts/bench_periods.py $${entry#*=} $(CHECKS)/periods/$$name $(BENCH_PERIODS) \
+	        --jobs $(THREADS) > $(CHECKS)/periods/$$name.log 2>&1 || status=1; \
+	    echo "$$name: $$(tail -n 1 $(CHECKS)/periods/$$name.log)"; \
+	    grep -E '^\+test=.* FAIL' $(CHECKS)/periods/$$name.log || true; \
 	done; exit $$status
 
 # Bad inputs for the late run, each on a copy of the checkout. Every late run
