@@ -146,7 +146,7 @@ grade-configs:
 	    $(SIGNOFF) run signoff/$$config.toml --only lock,design --out build/signoff/configs/$$config -j $(THREADS) || exit 1; \
 	done
 
-CI_STEPS := tools-check bench bench-revb synth early-hub early-top place-dm_cluster \
+CI_STEPS := tools-check bench bench-revb bench-periods synth early-hub early-top place-dm_cluster \
             early-placed-cluster equivalence-cluster check-floorplan-dm_cluster grade-configs
 
 # Every step runs, one at a time, and the last line counts them. A step that
@@ -211,22 +211,32 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run s
 # Release
 # ----------------------------------------------------------------------------
 
-# Release 1.1 signs off the 1 GHz grade at the release bars, then rebuilds the
-# 900 MHz grade and compares its layouts, partition views and hand-off views
-# with those of release 1.0, whose sums runs/release_1_0.sha256 holds. Only if
-# one differs is the 900 MHz grade signed off again, and the difference alone
-# is then no failure. The hand-off's model constraints are left out of the
-# sums, since a later fix moved their reg_clk bounds; compare-models checks
-# them against flat timing instead. Every step runs, and the last lines say
-# which failed.
-RELEASE_REFERENCE := runs/release_1_0.sha256
-RELEASE_REPORT    := build/release/steps.rpt
-RELEASE_FILES      = $(foreach level,$(LAYOUT_LEVELS),$(level)/6_final.def $(level)/6_final.gds) \
-                     $(foreach block,$(PARTITIONS) revb/dm_cluster,$(wildcard build/$(block)/views/*.lef build/$(block)/views/*.lib)) \
-                     revb/dm_cluster/6_final.def revb/dm_cluster/6_final.gds revb/rowan_dm/6_final.gds \
-                     $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff/$(revision)/,$(filter-out rowan_dm_%.sdc,$(HANDOFF_FILES))))
+# A release builds both grades from empty and compares their layouts,
+# partition views and hand-off views with the sums of the release that first
+# gave them: runs/release_1_0.sha256 for the 900 MHz grade (without the
+# hand-off's model constraints, whose reg_clk bounds a fix in release 1.1
+# moved) and runs/release_1_1.sha256 for the 1 GHz grade and those model
+# constraints. When the bench, the test cases or the design files' runs
+# differ from those of the previous release, whose sums
+# runs/release_bench.sha256 holds, both grades are signed off at the release
+# bars. Otherwise they are signed off again only if a sum differs. Every step
+# runs, and the last lines say which failed.
+RELEASE_SUMS   := runs/release_1_0.sha256 runs/release_1_1.sha256
+RELEASE_BENCH  := runs/release_bench.sha256
+RELEASE_REPORT := build/release/steps.rpt
+BENCH_FILES     = $(sort $(wildcard tb/*.sv tests/cases/*.svh tests/hub/*.sv designs/*.json))
 
-.PHONY: release compare-release-1.0 release-sums
+# $(call release_files,BUILD,GRADE_FOLDER): the files of a grade, relative
+# to BUILD
+release_files = $(foreach level,$(LAYOUT_LEVELS),$(2)$(level)/6_final.def $(2)$(level)/6_final.gds) \
+                $(patsubst $(1)/%,%,$(foreach block,$(PARTITIONS) revb/dm_cluster, \
+                    $(wildcard $(1)/$(2)$(block)/views/*.lef $(1)/$(2)$(block)/views/*.lib))) \
+                $(addprefix $(2),revb/dm_cluster/6_final.def revb/dm_cluster/6_final.gds revb/rowan_dm/6_final.gds) \
+                $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(2)handoff/$(revision)/,$(HANDOFF_FILES)))
+model_sdc_files = $(filter %/rowan_dm_ss.sdc %/rowan_dm_tt.sdc %/rowan_dm_ff.sdc %/rowan_dm_shift_ss.sdc \
+                    %/rowan_dm_shift_ff.sdc,$(1))
+
+.PHONY: release compare-release release-sums bench-sums
 release:
 	@mkdir -p $(dir $(RELEASE_REPORT))
 	@printf '%-28s %8s  %s\n' step seconds result > $(RELEASE_REPORT)
@@ -237,22 +247,47 @@ release:
 	    printf '%-28s %8d  %s\n' "$$*" $$(( $$(date +%s) - start )) $$result >> $(RELEASE_REPORT); \
 	    [ $$result = pass ]; \
 	}; \
-	run_step signoff RELEASE=1 GRADE=1ghz; \
-	run_step synth final-all eco handoff; \
-	run_step compare-models; \
-	run_step compare-release-1.0 || { failures=$${failures% compare-release-1.0}; run_step signoff RELEASE=1; }; \
+	if sha256sum $(BENCH_FILES) | cmp -s - <(grep -v '^#' $(RELEASE_BENCH)); then \
+	    echo "bench as in the previous release"; \
+	    run_step synth final-all eco handoff GRADE=1ghz; \
+	    run_step synth final-all eco handoff; \
+	    run_step compare-models GRADE=1ghz; \
+	    run_step compare-models; \
+	    run_step compare-release || { failures=$${failures% compare-release}; \
+	        run_step signoff RELEASE=1 GRADE=1ghz; run_step signoff RELEASE=1; }; \
+	else \
+	    echo "bench changed since the previous release: both grades are signed off"; \
+	    run_step signoff RELEASE=1 GRADE=1ghz; \
+	    run_step signoff RELEASE=1; \
+	    run_step compare-release; \
+	fi; \
+	run_step bench-periods; \
 	cat $(RELEASE_REPORT); \
 	if [ -n "$$failures" ]; then echo "failed:$$failures" >&2; exit 1; fi
 
-# The 900 MHz grade against release 1.0, file by file. release-sums writes
-# the reference in a checkout of release 1.0 (tag v1.0) built from empty.
-compare-release-1.0:
-	@cd build && sha256sum --check --strict $(CURDIR)/$(RELEASE_REFERENCE)
+# Both grades against their released sums, file by file
+compare-release:
+	@cd build && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_SUMS))
+
+# release-sums writes the sums of a release in its build folder
+# (RELEASE_BUILD), built from empty: RELEASE_NAME=1.0 for the 900 MHz grade,
+# RELEASE_NAME=1.1 for the 1 GHz grade and the 900 MHz model constraints.
+# bench-sums writes those of the bench files in the checkout.
+RELEASE_BUILD ?= build
+RELEASE_NAME  ?= 1.0
+RELEASE_SET_1.0 = $(filter-out $(call model_sdc_files,$(call release_files,$(RELEASE_BUILD),)), \
+                    $(call release_files,$(RELEASE_BUILD),))
+RELEASE_SET_1.1 = $(call release_files,$(RELEASE_BUILD),1ghz/) \
+                  $(call model_sdc_files,$(call release_files,$(RELEASE_BUILD),))
 
 release-sums:
-	@cd build && { \
-	    echo "# Generated by make release-sums from release 1.0 (v1.0), built from an empty folder"; \
-	    sha256sum $(sort $(RELEASE_FILES:build/%=%)); } > $(CURDIR)/$(RELEASE_REFERENCE)
+	@cd $(RELEASE_BUILD) && { \
+	    echo "# Generated by make release-sums from release $(RELEASE_NAME), built from an empty folder"; \
+	    sha256sum $(sort $(RELEASE_SET_$(RELEASE_NAME))); } > $(CURDIR)/runs/release_$(subst .,_,$(RELEASE_NAME)).sha256
+
+bench-sums:
+	@{ echo "# Generated by make bench-sums in a checkout of release $(RELEASE_NAME): its bench, test cases and design files"; \
+	    sha256sum $(BENCH_FILES); } > $(RELEASE_BENCH)
 
 # ----------------------------------------------------------------------------
 # IR feed points of the partitions
