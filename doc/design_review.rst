@@ -174,8 +174,8 @@ same form.
        share per partition and top in the own checks (C8)
    * - DR-17
      - A link stage would add a register to the frozen RTL, so the top's
-       equivalence and the locked bench's latency would fail, while the flat
-       worst path was expected at about -87 ps.
+       equivalence and the frame latency that the bench expects would fail,
+       while the flat worst path was expected at about -87 ps.
      - major
      - No RTL change. The released flat report put the worst path (+23.7 ps)
        inside a cluster, and every path through a partition pin had at least
@@ -200,3 +200,31 @@ same form.
        estimate, and the grade's list gives each memory's worst setup and
        hold at SS with the derate used.
      - make memory-paths; Rowan-DM integration notes, section 8
+
+3 Testbench at other clock ratios
+=================================
+
+The grade's first sign-off showed a fault of the testbench that the review
+had not found. It is kept here in the same form. The late run as it now
+stands is described in Rowan-DM testbench, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The late run's sign holds were armed after the enable's register write
+       returned, with the input free. The write's acknowledge takes seven
+       reg_clk cycles, in which the bank took 7 beats at 1,111 ps and 9 at
+       1,000 ps, one more than the 8 before the first hold, so the bench
+       stopped on its own sequencing check at 1,000 and 800 ps.
+     - major
+     - The input is held before the enable, as for the payload holds, and
+       each hold releases it. Every hold and check of the run is kept.
+     - make bench-periods (every run of the bank's and the hub's design
+       files at 800, 1,000, 1,111 and 1,250 ps); make late-bad-inputs; R52

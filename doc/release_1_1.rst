@@ -11,8 +11,8 @@ ran the grade's own checks, comparisons and hand-off, rebuilt the 900 MHz
 grade and compared its layouts and views with release 1.0.
 
 The 1 GHz grade is not signed off. The hub gave SIGNOFF PASS, and the cluster,
-the top and revision B failed only the checks that rest on the locked
-bench's late run (section 3). The 900 MHz grade rebuilt byte for byte as
+the top and revision B failed only the checks that rest on the bench's
+late run (section 3). The 900 MHz grade rebuilt byte for byte as
 released, so release 1.0's sign-off stands for it.
 
 1 Contents
@@ -71,14 +71,15 @@ Models against flat, every port          3 ps                2.5 ps at most     
 3 Known limits
 ==============
 
-- The locked bench's late run fails at 1,000 ps on its own sequencing check:
+- The bench's late run fails at 1,000 ps on its own sequencing check:
   its sign holds are armed one beat after the input has passed them,
   because the frames it holds were chosen for the 900 MHz ratio of clk to
   reg_clk. With it fail the bench and gatesim checks of the cluster and the
   top, and their coverage and mutant draws, which need every run to pass. A
   copy of the bench with the holds one group later passed at 1,000 ps, but
-  the bench is locked for the grade and the RTL is frozen, so the grade
-  stays open until the bench's late run is moved.
+  the bench was held unchanged for the grade and the RTL is frozen, so the
+  grade stays open until the bench's late run is moved. Release 1.1.1
+  fixes the run (Rowan-DM release 1.1.1).
 - The memories' views are typical only, so power, IR drop and the memories'
   own delays are estimates. The grade's least memory setup margin is
   233.3 ps at SS.

@@ -6,8 +6,8 @@ These are the 1 GHz grade's first whole sign-off runs, one configuration at a
 time, on the layouts of R38 with the top's denser mesh. Each ran with
 ``--record``, so runs/signoff.csv holds the grade's figures.
 
-1 The locked bench's late run
-=============================
+1 The bench's late run
+======================
 
 The first cluster run (R39) failed bench, gatesim, coverage and mutants on
 one run of the bank bench, and power and ir on its configuration. The
@@ -30,11 +30,11 @@ depend on the layout: the RTL fails the same way in the simulator.
 A copy of the bench with the sign holds one group later (frames 12 to 14 and
 18 to 20), run in the simulator on the RTL, passed at 1,000 ps with 128
 frames checked and dematched, and at 1,111 ps with 123 (R41). The copy was
-not kept, since the bench is locked for the grade and the RTL is frozen. The
-grade's design files run the released plusargs with ``+period_ns=1.0``, so
-the late run stays in, and signoff/pending lists it for the cluster and the
-top (bench and gatesim) and for every level of the grade (coverage and
-mutants, which need every run to pass). The hub's own bench passes every run
+not kept, since the bench was held unchanged for the grade and the RTL is
+frozen. The grade's design files run the released plusargs with
+``+period_ns=1.0``, so the late run stays in, and signoff/pending lists it
+for the cluster and the top (bench and gatesim) and for every level of the
+grade (coverage and mutants, which need every run to pass). The hub's own bench passes every run
 at 1,000 ps, but its extra bench is the bank bench, so its coverage and
 mutant draws stop on the same run (R40, R43).
 

@@ -53,7 +53,7 @@ figure for figure as in R42 to R46. The verdict lines were these::
     SIGNOFF FAIL dm_cluster_1ghz_revb (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
     SIGNOFF FAIL rowan_dm_1ghz_revb (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels
 
-At the release bars nothing may stay open, so the rows of the locked bench's
+At the release bars nothing may stay open, so the rows of the bench's
 late run (record "R39 to R46 1 GHz grade: sign-off of both revisions",
 section 1) fail where they stood open before. The cluster failed bench,
 coverage, mutants and gatesim and nothing else, and so did revision B's
