@@ -74,6 +74,16 @@ R48    dm_hub      1 GHz, release   7d206b4   +89.0     0        +10.8     .    
 R49    rowan_dm    1 GHz, release   7d206b4   +51.8     0        +10.0     .         0       78,617     r47_release_1_1
 R50    dm_cluster  1 GHz, rel., B   7d206b4   +20.1     0        +12.2     .         0       7,827      r47_release_1_1
 R51    rowan_dm    1 GHz, rel., B   7d206b4   +51.8     0        +10.0     .         0       78,617     r47_release_1_1
+R52    dm_cluster  1 GHz, release   2826ea4   +28.6     0        +12.7     .         0       7,827      r52_release_1_1_1
+R53    dm_hub      1 GHz, release   2826ea4   +89.0     0        +10.8     .         0       7,881      r52_release_1_1_1
+R54    rowan_dm    1 GHz, release   2826ea4   +51.8     0        +10.0     .         0       78,617     r52_release_1_1_1
+R55    dm_cluster  1 GHz, rel., B   2826ea4   +20.1     0        +12.2     .         0       7,827      r52_release_1_1_1
+R56    rowan_dm    1 GHz, rel., B   2826ea4   +51.8     0        +10.0     .         0       78,617     r52_release_1_1_1
+R57    dm_cluster  release          2826ea4   +30.5     0        +11.0     .         0       7,827      r52_release_1_1_1
+R58    dm_hub      release          2826ea4   +125.5    0        +8.4      .         0       7,881      r52_release_1_1_1
+R59    rowan_dm    release          2826ea4   +142.4    0        +12.3     .         0       78,617     r52_release_1_1_1
+R60    dm_cluster  release, B       2826ea4   +30.5     0        +10.7     .         0       7,827      r52_release_1_1_1
+R61    rowan_dm    release, B       2826ea4   +142.4    0        +12.3     .         0       78,617     r52_release_1_1_1
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -97,6 +107,10 @@ B4     33067f6   dm_hub, with its bench  12 and 7    100%, 100%     28 of 30    
 B5     ae7ed51   dm_cluster, revision B  12 pass     .              26 of 30    20 of 20
 B6     0db0211   dm_hub, its own bench   8 pass      100%, 100%     28 of 30    19 of 20
 R41    8805f80   late run, later holds   2 pass      .              .           .
+B7     7e66649   every bench at four     128 pass    .              .           .
+                 periods, new late run
+B8     7e66649   dm_cluster_1ghz         12 pass     100%, 100%     26 of 30    20 of 20
+B8     7e66649   rowan_dm_1ghz           12 pass     99.8%, 99.7%   30 of 30    18 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -208,3 +222,11 @@ r47_release_1_1). The own checks (C9) and the 1 GHz model comparison (M4)
 gave the figures of C8 and M3. M5 compared the rebuilt 900 MHz grade's
 models with flat timing (all ten passed, 2.4 ps at most), and V1 checked its
 layouts and views against the sums of release 1.0 (51 of 51 identical).
+
+C10, C11, M6, M7 and V2 ran inside the release 1.1.1 pass of commit 2826ea4
+(record r52_release_1_1_1), which built both grades from empty. The own
+checks gave the figures of C9 at 1 GHz (C10) and of C6 at 900 MHz (C11),
+and every comparison of the models with flat timing passed, with the
+largest difference 2.5 ps at 1 GHz (M6) and 2.4 ps at 900 MHz (M7). V2
+checked both grades' layouts and views against their released sums: 51 of
+51 files of release 1.0 and 71 of 71 of release 1.1 identical.
