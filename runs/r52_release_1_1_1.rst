@@ -202,6 +202,18 @@ verdict lines were these::
     SIGNOFF PASS dm_cluster_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rowan_dm_revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The table sets the 1 GHz grade's verdicts beside those of release 1.1.
+
+====================  =======================================  ===================
+Configuration         Release 1.1 (R47 to R51)                 Release 1.1.1
+====================  =======================================  ===================
+dm_cluster_1ghz       FAIL: bench, coverage, mutants, gatesim  PASS, 29 checks
+dm_hub_1ghz           PASS, 29 checks                          PASS, 29 checks
+rowan_dm_1ghz         FAIL: the same and levels                PASS, 30 checks
+dm_cluster_1ghz_revb  FAIL: bench, coverage, mutants, gatesim  PASS, 30 checks
+rowan_dm_1ghz_revb    FAIL: the same and levels                PASS, 30 checks
+====================  =======================================  ===================
+
 The late run, which stopped in release 1.1, passed in every place that runs
 it. These lines are from the report of R54::
 
@@ -245,8 +257,13 @@ and all 71 of runs/release_1_1.sha256 were identical, so the layouts, GDS,
 partition views and hand-off views are those of releases 1.0 and 1.1, and
 the pictures of those layouts stand (doc/images/rowan_dm.png for the
 900 MHz top, runs/images/dm_cluster_r42.png and runs/images/rowan_dm_r44.png
-for the 1 GHz cluster and top). The Vt swap's change to how it reads back
-its report left every 1 GHz layout as released. The last step,
+for the 1 GHz cluster and top). The 1 GHz top of R54 and R56 is this one.
+
+.. image:: images/rowan_dm_r44.png
+   :alt: Routed 1 GHz top: four clusters and the hub in a row, top logic in the south strip
+
+The Vt swap's change to how it reads back its report left every 1 GHz
+layout as released. The last step,
 ``make bench-periods``, passed 48, 48 and 32 runs.
 
 6 Not run
