@@ -8,7 +8,8 @@ tagged v1.0, by ``make release`` on a fresh clone with an empty build folder.
 That one command rebuilt every level of both revisions to GDS, the revision-B
 ECO, the project's own checks and the hand-off views, and ran sign-off at the
 release bars, where nothing may stay open and an extra bench does not count.
-Every level of both revisions gave SIGNOFF PASS (runs R33 to R37).
+Every level of both revisions gave SIGNOFF PASS: dm_cluster (R33), dm_hub
+(R34), rowan_dm (R35), dm_cluster_revb (R36) and rowan_dm_revb (R37).
 
 1 Contents
 ==========
@@ -23,6 +24,18 @@ base           the highest level with a nonzero count        as routed (R33)
 B              the lowest level with a nonzero count         base plus an ECO of 80 inverters,
                                                              no cell moved (R36)
 =============  ============================================  ==================================
+
+The ECO of revision B adds 80 inverters to the routed cluster and moves no
+cell, which is 0.25% of the cluster's cells against the limit of 2%. It passes
+sign-off's frozen check and is proved equivalent to the revision-B synthesis
+and to the patched RTL.
+
+The RTL is frozen at commit 4d5b124. A change to it needs a reason from a
+report, a review or a failing test, named in its commit message and its run
+record. The outlines are frozen with the RTL, and the sign-off limits hold
+them as die-area goals of 8,215 um2 for dm_cluster, 8,270 um2 for dm_hub and
+80,024 um2 for the top (489.888 x 163.350 um), as derived in the Rowan-DM
+floorplan, clocks and power, sections 1 and 5.
 
 ``make handoff`` writes the views of each revision to build/handoff/base and
 build/handoff/revb, with a manifest of sizes, SHA-256 sums, the commit, the
@@ -43,6 +56,9 @@ netlists                    rowan_dm.v, dm_cluster.v, dm_hub.v
 parasitics                  rowan_dm.spef, dm_cluster.spef, dm_hub.spef
 bank constraints            rowan_dm.func.sdc, rowan_dm.shift.sdc
 ==========================  ======================================================
+
+Each timing model has a constraints file that carries the port exceptions,
+and the shift models time the scan ports.
 
 2 Figures
 =========
@@ -68,13 +84,26 @@ ECO cells added or moved                 <= 2% (646)         80 added, 0 moved  
 Models against flat, every port          3 ps                2.3 ps at most           M2
 =======================================  ==================  =======================  =====
 
+The hub's own bench, which checks its port contract, is the hub's design
+bench, with a full-rate workload for its power. It catches 28 of the hub's 30
+mutants and 19 of 20 in control logic alone (B6, R34), which a release needs
+because an extra bench does not count at the release bars.
+
+The own checks (C6), the views against flat timing (C7) and the models
+against flat timing (M2) passed on the release databases, and signoff/pending
+was empty. The model comparison before the release (M1) had also kept every
+port of both revisions within 3 ps. CI (``bash .ci/run``) passed all 10 steps
+from an empty build at 51aec3a in 19 min 31 s.
+
 3 Known limits
 ==============
 
 - The memories' views are typical only, so power, IR drop and the memories'
   own delays are estimates. The IR runs load each memory with its Liberty
-  power plus the requirements' memory power, which bounds the drop from
-  above (Rowan-DM floorplan, clocks and power, section 7).
+  power plus the requirements' memory power, 2.55 mW for each cluster memory
+  and 8.47 mW for each corner-turn memory. A static drop only grows with
+  every load current, so the measured drops bound those at the requirements'
+  1.2 and 3.5 mW (Rowan-DM floorplan, clocks and power, section 7).
 - Sign-off's DRC deck checks a drawn share of each die's 10 um windows (36
   of 90 for the cluster, 36 of 100 for the hub, 167 of 833 for the top).
   Further draws (runs D1 and D2) found no judged marker, and the other

@@ -13,7 +13,8 @@ grade and compared its layouts and views with release 1.0.
 The 1 GHz grade is not signed off. The hub gave SIGNOFF PASS, and the cluster,
 the top and revision B failed only the checks that rest on the bench's
 late run (section 3). The 900 MHz grade rebuilt byte for byte as
-released, so release 1.0's sign-off stands for it.
+released (V1), so release 1.0's sign-off stands for it. The commits between
+release 1.0 and the grade changed only documents and run records.
 
 1 Contents
 ==========
@@ -34,12 +35,23 @@ Top M8 and M9 strap pitch         21.6 um                       10.8 um
 Revision-B ECO                    80 inverters, 0 moved         80 inverters, 0 moved
 ================================  ============================  ============================
 
+The grade is built beside the 900 MHz grade by ``make GRADE=1ghz`` into
+build/1ghz (Rowan-DM specification, section 8). The cluster repairs setup at
+placement with LVT first and then takes SLVT by slack, within a budget of
+1,800 cells an engine that R38 set. Its engine loop closed at +28.6 ps with
+13.18% SLVT (R42). The hub and the top meet 1,000 ps with LVT alone. The
+top's denser M8 and M9 mesh takes its static drop from 1.88% at 900 MHz to
+1.37%.
+
 ``make handoff GRADE=1ghz`` writes the grade's views to build/1ghz/handoff/base
 and build/1ghz/handoff/revb, with the files of release 1.0 (Rowan-DM
 integration notes, sections 1 and 8). The 900 MHz views stay in
 build/handoff. In both grades the model constraints now count the clock
 latency from the clock port after its driving cell and carry each port's
-clock path credit, so the models agree with flat timing within 2.5 ps.
+clock path credit, so the models agree with flat timing within 2.5 ps at
+1 GHz and 2.4 ps at 900 MHz (M3). One procedure now loads the flat bank for
+flat timing, the model comparison and the hand-off's model constraints, with
+figures and files unchanged, and the model comparison covers the TT models too.
 
 2 Figures
 =========

@@ -4,23 +4,21 @@ Rowan-DM release 1.1.1
 
 Release 1.1.1 signs off the 1 GHz speed grade of release 1.1. It changes one
 run of the testbench and nothing in the design: the RTL, netlists, layouts,
-GDS and hand-off views of both grades are those of releases 1.0 and 1.1,
-file for file. It was built at commit 2826ea4 by ``make release`` on a
-fresh clone with an empty build folder. The tag v1.1.1 is on the commit that
-adds this note, and the commits after 2826ea4 change only documents and run
-records. Because the bench
-differs from that of release 1.1, the one command signed off both grades in
-both revisions at the release bars, ran each grade's own checks, ECO proof,
-hand-off and comparisons, compared every layout and view with the sums of
-the release that first gave it, and ran the bench at four clk periods.
+GDS and hand-off views of both grades are those of releases 1.0 and 1.1, file
+for file. It was built at commit 2826ea4 by ``make release`` on a fresh clone
+with an empty build folder. The tag v1.1.1 is on the commit that adds this
+note, and the commits after 2826ea4 change only documents, run records and the
+bench sums that the next release compares with. Because the bench differs from
+that of release 1.1, the one command signed off both grades in both revisions
+at the release bars, ran each grade's own checks, ECO proof, hand-off and
+comparisons, compared every layout and view with the sums of the release that
+first gave it, and ran the bench at four clk periods.
 
 Both grades are signed off. All ten configurations gave SIGNOFF PASS at the
-release bars (dm_cluster, dm_hub, rowan_dm, dm_cluster_revb and
-rowan_dm_revb, and their five 1 GHz versions), every own check and
-comparison passed, and the layouts and views of both grades equal their
-released sums, 51 of 51 files of release 1.0 and 71 of 71 of release 1.1.
-The pass took 127 min 42 s (Rowan-DM runs, record "B7 to R61 Release
-1.1.1").
+release bars (section 2), every own check, ECO proof and comparison passed,
+and the layouts and views of both grades equal their released sums, 51 of 51
+files of release 1.0 and 71 of 71 of release 1.1 (V2). The pass took 127 min
+42 s (Rowan-DM runs, record "B7 to R61 Release 1.1.1").
 
 1 Changes
 =========
@@ -54,6 +52,20 @@ signoff/pending                   empty
 2 Figures
 =========
 
+The table gives the run in which each configuration gave SIGNOFF PASS.
+
+=========================  ==========================  ==========================
+Level                      900 MHz                     1 GHz
+=========================  ==========================  ==========================
+cluster                    dm_cluster (R57)            dm_cluster_1ghz (R52)
+hub                        dm_hub (R58)                dm_hub_1ghz (R53)
+top                        rowan_dm (R59)              rowan_dm_1ghz (R54)
+cluster, revision B        dm_cluster_revb (R60)       dm_cluster_1ghz_revb (R55)
+top, revision B            rowan_dm_revb (R61)         rowan_dm_1ghz_revb (R56)
+=========================  ==========================  ==========================
+
+The own checks ran as C10 at 1 GHz and C11 at 900 MHz, the model
+comparisons as M6 and M7, and the comparison with the released sums as V2.
 The table gives the main figures of both grades in the release pass.
 
 =======================================  ==================  ===================  ===================
@@ -78,13 +90,18 @@ Layouts and views against their sums     identical           61 of 61 (1.1)     
 
 The 1.1 sums also hold the 900 MHz hand-off's model constraints, 10 files,
 which were identical too. ``make bench-periods`` passed all 128 runs of the
-bank's and the hub's benches at the four clk periods.
+bank's and the hub's benches at the four clk periods (B7). The bench of
+release 1.1 failed the late run at 0.8 and 1.0 ns and nothing else. CI
+(``bash .ci/run``) passed all 12 steps from an empty build at commit ee056d6
+in 12 min 40 s, and at 15abd26 in 12 min 58 s.
 
 3 Known limits
 ==============
 
 - The memories' views are typical only, so power, IR drop and the memories'
   own delays are estimates.
+- Power activity comes from simulation without cell delays, so glitch power
+  is left out.
 - Sign-off's DRC deck checks a drawn share of each die's 10 um windows.
 - The cell count is over plan (about 145,000 against 117,000).
 - Sign-off's rtl check rests some compare points of the engines' code
