@@ -19,7 +19,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/sy
 $(foreach level,$(LAYOUT_LEVELS),$(eval SDC_$(level) ?= constraints/$(level)$(GRADE_SUFFIX).func.sdc))
 $(foreach level,$(LAYOUT_LEVELS),$(eval SHIFT_SDC_$(level) ?= $(firstword $(wildcard constraints/$(level)$(GRADE_SUFFIX).shift.sdc) constraints/$(level).shift.sdc)))
 
-PLACE_LIBRARY := $(addprefix flow/lib/,common.tcl floorplan.tcl scan.tcl run_floorplan.tcl run_place.tcl)
+PLACE_LIBRARY := $(addprefix flow/lib/,common.tcl floorplan.tcl scan.tcl spares.tcl run_floorplan.tcl run_place.tcl)
 STAGE_LIBRARY := $(addprefix flow/lib/,common.tcl stages.tcl)
 TOP_VIEWS     := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef \
                    $(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))

@@ -66,6 +66,11 @@ read_def $placed_def
 set block [ord::get_db_block]
 set core [box_um [$block getCoreArea]]
 
+# A bad input for the check's own failing case
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+  source $::env(FLOORPLAN_EDIT)
+}
+
 # Keep-outs
 set macros [macro_insts]
 set intruders 0
@@ -429,6 +434,82 @@ foreach inst [block_insts] {
   }
 }
 verdict [expr {$enable_loose == 0}] scan-enable "$enable_loose scan flops not on $scan_enable"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each spare is fixed, keeps the master its name gives, has every gate input
+# on a tie cell, and a spare flop has D tied and its clock from the level's
+# spare clock. Counts go by field, beside the level's cells.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+if {[info exists spare_fields]} {
+  set logic_cells 0
+  set fields [dict create]
+  set spare_flops [dict create]
+  set spare_problems {}
+  foreach inst [block_insts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr logic_cells
+    set name [$inst getName]
+    if {![regexp {^spare_([a-z]+)_\d+_([a-z0-9]+?)(?:_\d+)?$} $name -> field kind]} {
+      continue
+    }
+    dict incr fields $field
+    if {![$inst isFixed]} {
+      lappend spare_problems "$name not fixed"
+    }
+    if {$kind eq "tie"} {
+      continue
+    }
+    if {![string equal -nocase [lindex [split [$master getName] _] 0] $kind]} {
+      lappend spare_problems "$name is [$master getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in {CLK SE SI}} {
+        continue
+      }
+      if {![tied $iterm]} {
+        lappend spare_problems "$name/$pin not tied"
+      }
+    }
+    if {[is_scan_flop $inst]} {
+      if {[clock_root [$inst findITerm CLK]] ne $spare_clock} {
+        lappend spare_problems "$name on [clock_root [$inst findITerm CLK]]"
+      }
+      if {[dict exists $chained $name]} {
+        dict incr spare_flops [dict get $chained $name]
+      } else {
+        lappend spare_problems "$name in no chain"
+      }
+    }
+  }
+  set total 0
+  dict for {field count} $fields {
+    puts [format "%-6s %-18s %d cells, %.2f %% of %d" INFO spares-$field $count [expr {100.0 * $count / $logic_cells}] $logic_cells]
+    incr total $count
+  }
+  set chains {}
+  dict for {index count} $spare_flops {
+    lappend chains "$index:$count"
+  }
+  puts [format "%-6s %-18s %s" INFO spare-flops "chain:flops [join $chains { }]"]
+  verdict [expr {$total > 0 && [llength $spare_problems] == 0}] spares \
+    [format "%d cells, %.2f %% of %d %s" $total [expr {$logic_cells ? 100.0 * $total / $logic_cells : 0}] $logic_cells [lrange $spare_problems 0 2]]
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

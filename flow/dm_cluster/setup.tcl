@@ -36,6 +36,12 @@ set place_density     0.70
 set slew_margin       20
 set repair_dont_use   {*_SL}
 
+# Spares
+# About 1% of the cells, in groups over the whole core, the engines' quadrants
+# included. Points over the memories are dropped.
+set spare_clock       clk
+set spare_fields      {even plain core 6 6}
+
 # Clock tree stage
 set setup_margin      0
 set hold_margin       15

@@ -31,6 +31,15 @@ set place_density     0.70
 set slew_margin       0
 set repair_dont_use   {*_SL}
 
+# Spares
+# An even field, and a field of logic cells over the level table, where a
+# change of the level rule lands.
+set spare_clock       clk
+set spare_fields      {
+  even   plain core 7 6
+  mapper logic {u_mapper.level_table*} 4 5
+}
+
 # Clock tree stage
 set setup_margin      0
 set hold_margin       15

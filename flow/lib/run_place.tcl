@@ -19,6 +19,15 @@ if {[llength $pin_edges] > 0} {
 }
 global_placement -routability_driven -density $place_density
 
+# Spare cells
+# Fixed in the emptiest bins of the first placement and ahead of the chains,
+# so that their flops join a chain and then a clock leaf.
+if {[info exists spare_fields]} {
+  source $flow_dir/lib/spares.tcl
+  insert_spare_fields [spare_field_points $spare_fields $macro_halo] $spare_clock $scan_enable \
+    $macro_halo $build_dir/reports/3_place.spares.rpt
+}
+
 # Chains are stitched before the first timing-driven step. Stitched after it,
 # the edited netlist crashed the repair that followed.
 stitch_scan_chains $scan_chains $scan_exclude $scan_limit $build_dir/reports/3_place.scan.rpt

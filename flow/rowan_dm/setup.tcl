@@ -37,6 +37,15 @@ set place_density     0.70
 set slew_margin       0
 set repair_dont_use   {*_SL}
 
+# Spares
+# Groups along the south strip, and more beside the configuration's read
+# data, where register reads are formed. Every spare flop is on clk.
+set spare_clock       clk
+set spare_fields      {
+  strip   plain rows 8 2
+  regport plain {u_config.read_data_q*} 3 2
+}
+
 # Clock tree stage
 set setup_margin      0
 set hold_margin       15
