@@ -37,7 +37,7 @@ set repair_dont_use   {*_SL}
 set spare_clock       clk
 set spare_fields      {
   even   plain core 7 6
-  mapper logic {u_mapper.level_table*} 4 5
+  mapper logic {u_mapper.level_table*} 4 6
 }
 
 # Clock tree stage

@@ -4,11 +4,13 @@
 
 # Group contents
 # One cell of each type that a small ECO takes, and the flop. The mapper's
-# field carries the arithmetic cells of a level-table patch instead.
+# field holds a level-table patch: the types and sizes that the rounding
+# patch took in its trial, at drive 1 or more, since the weakest sizes of the
+# plain groups were too slow on the table's path.
 set spare_groups {
   plain  {INVx2 BUFx2 NAND2xp5 NOR2xp33 XOR2xp5 XNOR2xp5 HAxp5 AOI22xp5 OAI22xp5 SDFHx1}
-  logic  {INVx2 INVx2 INVx2 NAND2xp5 NAND2xp5 NOR2xp33 XOR2xp5 XOR2xp5 XNOR2xp5 XNOR2xp5
-          AOI22xp5 AOI22xp5 OAI22xp5}
+  logic  {INVx3 INVx3 INVx3 BUFx4 BUFx4 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 XOR2x2
+          XOR2x2 XNOR2x2 XNOR2x2 AOI22x1 OAI22x1}
 }
 set spare_tie TIELOx1
 set spare_vt  ASAP7_75t_L
