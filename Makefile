@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/round.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -137,16 +138,17 @@ early-placed-cluster: place-dm_cluster
 
 # The 1 GHz grade's configurations are read and held to the lock. Its
 # layout stays out of CI, which builds the 900 MHz grade.
-GRADE_CONFIGS := dm_cluster_1ghz dm_hub_1ghz rowan_dm_1ghz dm_cluster_1ghz_revb rowan_dm_1ghz_revb
+GRADE_CONFIGS := dm_cluster_1ghz dm_hub_1ghz rowan_dm_1ghz dm_cluster_1ghz_revb rowan_dm_1ghz_revb \
+                 dm_hub_1ghz_round rowan_dm_1ghz_round rowan_dm_1ghz_revb_round
 
 .PHONY: grade-configs
 grade-configs:
-	@$(MAKE) --no-print-directory GRADE=1ghz revb-rtl
+	@$(MAKE) --no-print-directory GRADE=1ghz revb-rtl round-rtl
 	@for config in $(GRADE_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --only lock,design --out build/signoff/configs/$$config -j $(THREADS) || exit 1; \
 	done
 
-CI_STEPS := tools-check bench bench-revb bench-periods synth early-hub early-top place-dm_cluster \
+CI_STEPS := tools-check bench bench-revb bench-round bench-periods synth early-hub early-top place-dm_cluster \
             early-placed-cluster equivalence-cluster check-floorplan-dm_cluster grade-configs
 
 # Every step runs, one at a time, and the last line counts them. A step that
@@ -202,7 +204,8 @@ SIGNOFF_FLAGS   ?=
 RELEASE         ?=
 SIGNOFF_RUN     := $(SIGNOFF_FLAGS) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm) \
-                   $(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)
+                   $(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm) \
+                   $(addsuffix $(GRADE_SUFFIX)_round,dm_hub rowan_dm rowan_dm_revb)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_RUN)))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--revision-b", action="store_true", help="bench model in revision B")
     parser.add_argument("--run", action="append", default=[], help="bench run to add, as plusargs")
+    parser.add_argument("--runs-only", action="store_true", help="the bench runs only the added runs")
     args = parser.parse_args()
     design = json.load(open(args.base))
 
@@ -39,6 +40,8 @@ def main():
         defines = defines + ["DM_REVISION_B"]
     if defines:
         bench["defines"] = defines
+    if args.runs_only:
+        bench["plusargs"] = []
     for run in args.run:
         if run in bench["plusargs"]:
             sys.exit(f"{args.base}: the bench already runs {run}")

@@ -60,5 +60,8 @@ write_spare_use $build_dir/reports/eco.spares.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_area 6_final
 report_clock_summary 6_final
+
+# The top reads a partition's latency from its routed run's report.
+report_clock_summary 5_route
 report_stage 6_final [list drc_markers $markers cells_added 0 cells_moved 0 \
   spares_used [llength $eco_spares_used] nets_rerouted [llength $eco_nets]]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set gate [$block findInst spare_mapper_03_xor2xp5_7]
+set gate [$block findInst spare_mapper_03_xor2x2_12]
 set flop [$block findInst spare_even_05_sdfhx1_10]
 if {$gate eq "NULL" || $flop eq "NULL"} {
   error "spare_loose: the hub's spares are not where this case expects them"
