@@ -228,3 +228,60 @@ stands is described in Rowan-DM testbench, section 2.
        each hold releases it. Every hold and check of the run is kept.
      - make bench-periods (every run of the bank's and the hub's design
        files at 800, 1,000, 1,111 and 1,250 ps); make late-bad-inputs; R52
+
+4 Metal revision 1
+==================
+
+The table gives the four findings on metal revision 1 and its spare cells
+in the same form. The design that follows from them is described in Rowan-DM
+specification, section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Rounding makes a constant bit of the level table live. Bits 7:5 of
+       level_table[0] are 0 for every gain in the base, and rounded, the
+       entry is 32 for g = 252 to 255. Without that flop in the netlist the
+       patch would need a spare flop.
+     - major
+     - The synthesis keeps constant registers, so level_table[0][5] and its
+       lane inputs stand in the netlists of both grades. The patch drives its
+       D through a load-and-hold select.
+     - the netlists of both grades hold level_table[0][5] and its lane
+       inputs; rounding (gains 252 to 255 at amplitude 0 with both signs,
+       tests/cases/rounding.svh); equivalence of the ECO against the patched
+       RTL
+   * - DR-22
+     - Evenly spread groups cannot hold the patch near its nets, and the
+       weakest sizes of the first trial were too slow on the level table's
+       path.
+     - major
+     - A field of arithmetic spares over the level table, sized from the
+       trial's own use and at drive 1 or more, on top of an even field. The
+       base is frozen only after the trial ECO is routed and timed at both
+       grades.
+     - the trial's run records; the spare-use report of the hub's ECO
+       (build/.../round/dm_hub/reports/eco.spares.rpt)
+   * - DR-23
+     - The decrement's borrow chain lands at the end of the deepest path of
+       the level table.
+     - major
+     - Per-bit select, each bit of m XORed with r' OR its lower bits. The
+       hold of r' is formed from the gain, and the trees run in parallel.
+       The slack is read on each grade's spare base (scripts/level_paths.tcl).
+     - timing of the round configurations at both grades; rounding at
+       g = 4 for amplitude 0 and g = 204 for amplitude 2
+   * - DR-24
+     - An exception in the [frozen] table would let an added, moved or
+       resized cell pass as a metal-only change.
+     - minor
+     - No exception in [frozen], which keeps base_layers, pins, outline and
+       clock_tree.
+     - the [frozen] check of each round configuration

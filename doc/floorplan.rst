@@ -532,7 +532,14 @@ with the flow's settings, and fails on any of the following:
   its supply layer, or supply pins on a layer other than the level's;
 - a chain longer than 400 flops, on another clock, holding a synchronizer flop,
   not reaching its scan output, a scan flop in no chain, or one whose SE is not
-  driven from scan_en.
+  driven from scan_en;
+- a spare that is movable, is of another master than its name gives, or has
+  a gate input or D off its tie cell, and a spare flop off the spare clock or
+  in no chain.
+
+The check also reports the spares of each field and the spare flops of each
+chain. Its failing case for the spares (tests/cases/spare_loose.tcl) leaves
+one spare gate's input open and one spare flop movable.
 
 11 Speed grade at 1 GHz
 =======================
@@ -599,3 +606,53 @@ the mesh's own resistance and the run along M7 from each M8 strap to a
 partition's landing. M7 keeps its pitch and offsets, so the feed points of the
 partitions' own IR runs are those of section 7 (signoff/dm_cluster_1ghz.sources.toml
 and dm_hub_1ghz.sources.toml, written by ``make power-sources GRADE=1ghz``).
+
+12 Spare cells
+==============
+
+12.1 Fields
+-----------
+
+Every level of both grades and both revisions carries spare cells for metal
+ECOs, in groups on a regular grid over each of its fields. The group kinds,
+the placement rule and the scan connection are given in Rowan-DM
+specification, section 9.2. A plain group holds 11 cells and a logic group
+18, each with its tie. Grid points over a memory are dropped, which removes
+5 of the cluster's 36 points and 10 of the hub's 42. The following table
+gives the fields.
+
+==========  =======  ======  ====================================  =====  ======  =====
+Level       Field    Grid    Placed over                           Kind   Groups  Cells
+==========  =======  ======  ====================================  =====  ======  =====
+dm_cluster  even     6 x 6   the core                              plain  31      341
+dm_hub      even     7 x 6   the core                              plain  32      352
+dm_hub      mapper   4 x 6   the level-table flops'                logic  24      432
+                             bounding box (u_mapper.level_table*)
+rowan_dm    strip    8 x 2   the south strip's rows                plain  16      176
+rowan_dm    regport  3 x 2   the read-data registers'              plain  6       66
+                             bounding box (u_config.read_data_q*)
+==========  =======  ======  ====================================  =====  ======  =====
+
+The spares are about 1% of the cluster's cells, 3.7% of the hub's placed
+cells and 2.4% of the top's. They are inserted after the first global
+placement, so the starting utilization of section 1 is still that of the
+function netlist at the floorplan. The chain lengths of section 9 predate
+the spare flops, each of which adds one flop to a chain. The hub's mapper
+field was sized after the trial ECO (Rowan-DM specification, section 9.2).
+
+12.2 Hub fields
+---------------
+
+The following picture shows the hub's routed spare base. Cells are grey, the
+corner-turn memories light blue, the level-table flops green, the even
+field's groups blue and the mapper field's orange, each group in a black
+frame. Fill is left out. The mapper field stands east of the memories,
+between them and the syn_data edge, where the mapper is placed.
+
+.. image:: images/dm_hub_spares.png
+   :width: 800
+   :alt: Routed hub with the even field's spare groups over the core and the mapper field's groups over the level-table flops
+
+The picture is generated. scripts/spare_picture.py drew it from the 900 MHz
+build's build/dm_hub/6_final.def with the kit's LEFs, and it fails if the DEF
+holds no spare.

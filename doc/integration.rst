@@ -398,3 +398,45 @@ rowan_dm, rev. B   154.5         220.7          1.37%          1.00%
 The bank's figure holds the four clusters and the hub (151.0 mW) and the
 top's own logic (3.3 mW). The top's worst point lies on the hub, as at
 900 MHz, and the denser mesh keeps it under the 900 MHz grade's drop.
+
+9 Metal revision 1
+==================
+
+Metal revision 1 rounds the output levels to the nearest level instead of
+truncating them and sets the low byte of ID to 1 (Rowan-DM interface and
+behaviour, sections 2.2 and 5.2). It applies to both revisions, which gives
+the four products of the following table.
+
+=======  ==============  ===========  ============  ==========================================
+Product  Matcher         Level rule   ID            Layout
+=======  ==============  ===========  ============  ==========================================
+A        base            truncated    0x524D0100    the base layout
+B        revision B      truncated    0x524D0100    A with the cluster's ECO (section 6)
+A1       base            rounded      0x524D0101    A with the metal ECO of the hub and top
+B1       revision B      rounded      0x524D0101    B with the same metal ECO
+=======  ==============  ===========  ============  ==========================================
+
+A1 and B1 are drop-ins for A and B. The ECO rewires spare cells of the routed
+hub and top in metal and via layers only, so the outline, the pins, the pins
+of every view and the clock tree are those of A and B, and the layers below
+M1 are the base's. The two revisions of metal revision 1 share one hub and
+one top layout, and differ only in their clusters.
+
+The following table gives the make targets. ``GRADE=1ghz`` builds the 1 GHz
+grade's products in build/1ghz/round and build/1ghz/round_b instead.
+
+=======================  ===================================================================
+Target                   Result
+=======================  ===================================================================
+``make round``           the layouts of A1 and B1: the hub's ECO with its GDS and views
+                         (build/round/dm_hub), the top's ECO, the GDS of A1
+                         (build/round/rowan_dm/6_final.gds) and of B1
+                         (build/round_b/rowan_dm/6_final.gds), and the synthesis of the
+                         patched RTL that the ECO is proved against
+``make bench-round``     the testbenches of A1 and B1 on their patched RTL, with the
+                         rounding runs
+``make compare-masks``   the layers below M1 of each changed level against the base
+=======================  ===================================================================
+
+``make handoff`` writes the views of A and B only. The rounding and the
+spare cells are described in Rowan-DM specification, section 9.

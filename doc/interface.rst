@@ -76,12 +76,17 @@ syn_frame and syn_subcarrier are 0 while syn_valid is 0.
 
 The level in a lane is formed from the amplitude a (0 to 3), the sign s and the
 gain g of the frame's subcarrier (SC_CFG.GAIN, an unsigned number with three
-fraction bits):
+fraction bits). Products A (base revision) and B (revision B) truncate the
+magnitude. Products A1 and B1, which are A and B with metal revision 1, round
+it to the nearest level, with halves rounded up:
 
-    m     = min(127, ((2a + 1) * g) >> 3)
-    level = s ? -m : m                        (8-bit two's complement)
+    m     = min(127, ((2a + 1) * g) >> 3)         A and B
+    m     = min(127, ((2a + 1) * g + 4) >> 3)     A1 and B1
+    level = s ? -m : m                            (8-bit two's complement)
 
-With the reset gain of 8, the levels are the plain PM-64QAM values -7 to 7.
+For example, amplitude 0 at a gain of 252 gives 31 in A and B and 32 in A1
+and B1. With the reset gain of 8 both rules give the plain PM-64QAM values
+-7 to 7.
 Each frame uses one gain for all its beats. A frame issued after the
 acknowledge of a gain write uses the new gain. A frame issued before it uses
 the old or the new gain, and which is not specified.
@@ -249,7 +254,7 @@ ignored on write.
 ============  ===============  ======  ==========  ================================================
 Address       Name             Access  Reset       Fields
 ============  ===============  ======  ==========  ================================================
-0x000         ID               RO      0x524D0100  constant
+0x000         ID               RO      see below   constant, by product (table below)
 0x001         CTRL             RW      0           [0] ENABLE
 0x002         STATUS           RO      0x1         [0] IDLE (no frame issued and not delivered),
                                                    [1] ENABLED
@@ -267,6 +272,19 @@ Address       Name             Access  Reset       Fields
 
 Reads of COMP[e] return cluster 0's copy. The composition tables are memories:
 no reset changes them.
+
+The low byte of ID counts metal revisions. Revision B keeps the ID of the
+base revision, so the ID does not tell A from B, nor A1 from B1. The
+following table gives the ID of each product.
+
+=======  ====================  ===========  ============
+Product  Matcher revision      Level rule   ID
+=======  ====================  ===========  ============
+A        base (section 3.2)    truncated    0x524D0100
+B        B (section 3.3)       truncated    0x524D0100
+A1       base                  rounded      0x524D0101
+B1       B                     rounded      0x524D0101
+=======  ====================  ===========  ============
 
 5.3 Rules
 ---------

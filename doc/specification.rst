@@ -483,3 +483,183 @@ path launched or captured at a memory is therefore an estimate.
 ``make memory-paths`` lists the worst setup and hold at SS into and out of
 each memory of the partitions. The integration notes give the grade's list
 (section 8).
+
+9 Metal revision 1
+==================
+
+Metal revision 1 rounds each level's magnitude to the nearest level, with
+halves rounded up, and sets the low byte of ID to 1 (Rowan-DM interface and
+behaviour, sections 2.2 and 5.2). Both revisions take it, as products A1 and
+B1, and nothing else changes. The rounded magnitude is the truncated one plus
+bit 2 of (2a + 1) * g, clamped at 127, so only the hub's level table and the
+ID read of the top change. Both are made on the routed hub and top as a
+metal-only ECO on spare cells, which every level of both grades and both
+revisions carries in its base layout (the spare base).
+
+9.1 RTL patch
+-------------
+
+The patch (eco/rounding.patch) changes two lines of the RTL and the
+testbenches' expectations. The following table lists its hunks.
+
+============================  ==========================================  ==========================================
+File                          Base                                        Metal revision 1
+============================  ==========================================  ==========================================
+rtl/dm_mapper.sv              scaled = (2a + 1) * g, shifted right by 3   + 11'd4 before the shift
+rtl/dm_config.sv              IDENTITY = 32'h524D_0100                    IDENTITY = 32'h524D_0101
+tb/dm_model_pkg.sv            the model's level rule, truncated           rounded
+tb/dm_bench_pkg.sv            expected ID 0x524D0100                      0x524D0101
+tb/rowan_dm_tb.sv             no rounding run                             tests/cases/rounding.svh included, runs
+                                                                          rounding and gain_sweep added
+tests/hub/dm_hub_bench_tb.sv  the hub bench's own level rule              rounded, and a rounding run
+tests/model/model_check.sv    hand values 95 and 7                        96 and 8
+tests/unit/dm_top_ctrl_tb.sv  expected ID 0x524D0100                      0x524D0101
+============================  ==========================================  ==========================================
+
+make applies the patch to a copy of rtl, tb and tests, alone for A1
+(build/round/src) and after eco/revision_b.patch for B1 (build/round_b/src).
+The repository's own files stay as released, so A and B are rebuilt
+unchanged. The rounding run of the bank's testbench (seed 13) sets gains
+with a fraction on every subcarrier, among them 252 to 255 for amplitude 0
+with both signs, 4, and 204 for amplitude 2, which rounds to 128 and must be
+clamped. The gain_sweep run (seed 14) takes every gain from 0 to 255. Both
+runs tally the delivered levels by gain, amplitude and sign, and fail when
+an amplitude and sign never reaches the output at one of the run's gains.
+
+9.2 Spare cells
+---------------
+
+Spare cells stand in groups. Each group is one tie cell and the cells of its
+kind, abutted in one row. The following table gives the two kinds. Every
+spare is LVT.
+
+===========  ==================================================================  ==========================
+Kind         Cells                                                               Used in
+===========  ==================================================================  ==========================
+plain        INVx2, BUFx2, NAND2xp5, NOR2xp33, XOR2xp5, XNOR2xp5, HAxp5,         every other field
+             AOI22xp5, OAI22xp5, SDFHx1, TIELOx1
+logic        3 INVx3, 2 BUFx4, 3 NAND2x1, 3 NOR2x1, 2 XOR2x2, 2 XNOR2x2,         the hub's mapper field
+             AOI22x1, OAI22x1, TIELOx1
+===========  ==================================================================  ==========================
+
+The logic groups hold the types and sizes that the rounding patch took in its
+trial ECO, at drive 1 or more, because the weakest sizes of the plain groups
+were too slow on the level table's path (Rowan-DM design review, section 4).
+
+Groups are placed in fields on a regular grid. The cluster has one even field
+over its core. The hub has an even field over its core and the mapper field
+over the bounding box of the level-table flops (u_mapper.level_table*). The
+top has a field along the rows of the south strip and one over the
+configuration's read-data registers (u_config.read_data_q*). Grid points over
+a memory are dropped. The grids and counts are given in Rowan-DM floorplan,
+clocks and power, section 12. The fields are set in flow/LEVEL/setup.tcl
+(spare_fields and spare_clock), and the procedures of flow/lib/spares.tcl
+place them.
+
+The groups are inserted after the first global placement, which is
+routability driven, and before the scan chains are stitched. Each group
+takes the nearest free run of sites to its grid point, clear of macros with
+their halo, taps and other fixed cells. Every spare is fixed (FIRM), and
+every spare gate and tie is held as dont_touch. Gate inputs go to the
+group's TIELO and outputs stay open. The spare flop (SDFHx1) has its D tied,
+its clock on clk and its SE on scan_en, and it is stitched into a chain like
+any other flop, so the chains stay at 400 flops or fewer. The flops are not
+held as dont_touch, because a dont_touch sink stops the clock tree builder.
+
+9.3 Metal-only ECO
+------------------
+
+The ECO is made on the routed hub and top. Spare cells are rewired, and no
+cell is added, moved or resized, so the fill stays and only connections and
+metal and via routing change. The patch is designed by hand against the
+base netlist's nets. It is built and applied in the following steps:
+
+- scripts/eco_nets.py finds the nets by function, by random simulation of
+  the routed netlist with the kit's Liberty functions.
+- scripts/rounding_patch.py writes the gate list from the hand-designed
+  structure and proves it by simulation on that netlist.
+- scripts/patch_tcl.py converts the list into Tcl lists for the ECO stage.
+- flow/lib/run_metal_eco.tcl applies it with flow/lib/spare_eco.tcl and the
+  level's flow/LEVEL/eco_rounding.tcl. Each gate takes the nearest unused
+  spare of its master to the centroid of its neighbours, and the touched
+  nets are routed again incrementally, first globally and then in detail.
+
+The stage stops if any cell's master, location or orientation differs from
+the base, and it writes the spare-use report (section 9.4). The proof is seen
+to fail with a wrong gate in the patch (``scripts/rounding_patch.py --fault
+tests/cases/rounding_wrong_r2.txt``, which forms r2 from g1 in place of g0).
+
+In the hub the rounding bit r_a of amplitude a is bit 2 of (2a + 1) * g.
+m reaches 127 only for amplitudes 2 and 3, and there the bit must be held
+to 0 (r'_a), because m + 1 would pass the clamp. The hold is formed from the
+gain alone, off the path from m. The following table gives both.
+
+=========  ======================  ==========================
+Amplitude  r_a                     r'_a held to 0 for
+=========  ======================  ==========================
+0          g2                      never
+1          g2 ^ (g1 & ~g0)         never
+2          g2 ^ g0                 g >= 204
+3          g2 ^ (g1 | g0)          g >= 146
+=========  ======================  ==========================
+
+The positive entry of amplitude a is m + r' = m XOR (r' AND all lower bits
+of m), bit by bit, with prefix AND trees formed from m. The negative entry
+is -(m + r') = m XOR (r' OR any lower bit of m). Its OR tree, formed from m,
+takes the place of the base's ripple borrow. This is the same as a per-bit
+select between -m and ~m under r', since -(m + 1) = ~m. For amplitudes 2
+and 3, whose m settles all at once with the clamp, the trees are balanced
+with r' as a leaf. For amplitudes 0 and 1, r' joins at the lowest bits,
+which settle first.
+
+Bit 5 of level_table[0] is 0 for every gain in the base and is 1 for
+g = 252 to 255 when rounded. The synthesis keeps constant registers, so the
+flop and its lane inputs exist in the netlists of both grades, and no spare
+flop is needed. The patch builds the flop's load-and-hold select. Where the
+patch loads the gain and load nets heavily, it takes them through two spare
+inverters, and it takes adder outputs through a spare buffer. Every patch
+net drives at most four loads, and a gate with more is copied.
+
+In the top, read_data[0] of the configuration's read multiplexer is ORed with
+hit_id, the address-0 decode that already feeds the eight ID bits that
+are 1. Two spares, a NOR2 and an inverter, stand in front of
+u_config.read_data_q[0]. The top's layout is the same in A1 and B1.
+
+9.4 Sign-off and checks
+-----------------------
+
+The following table gives the sign-off configurations of metal revision 1.
+The hub's ECO serves both products.
+
+==========================  =======  =======  ==================================
+Configuration               Grade    Product  Layout
+==========================  =======  =======  ==================================
+dm_hub_round                900 MHz  A1, B1   hub ECO
+rowan_dm_round              900 MHz  A1       top ECO, base clusters
+rowan_dm_revb_round         900 MHz  B1       top ECO, revision-B clusters
+dm_hub_1ghz_round           1 GHz    A1, B1   hub ECO
+rowan_dm_1ghz_round         1 GHz    A1       top ECO, base clusters
+rowan_dm_1ghz_revb_round    1 GHz    B1       top ECO, revision-B clusters
+==========================  =======  =======  ==================================
+
+Each includes its level's locked limits for its grade. Its [frozen] table
+checks the ECO against the spare base and keeps base_layers, pins, outline
+and clock_tree, with no exception. Equivalence is proved against the
+synthesis of the patched RTL, which uses the base's script and settings, so
+that registers keep their names. The bench is that of the patched copy. The
+bank's testbench holds twelve runs, the most that a bench may hold, so its
+two rounding runs are an extra bench of the top's and the hub's
+configurations. The hub's own testbench carries its rounding run with its
+other eight.
+
+Two checks go beyond sign-off. scripts/compare_masks.py XORs every GDS layer
+below M1, V0 included, between the base and the ECO at each changed level
+(the hub of A1, the top of A1 and the top of B1). The layer list is read
+from the kit's layer map, and a layer that no cell of these layouts draws
+may be empty in both files. ``make compare-masks`` runs it, and ``make
+mask-bad-input`` moves one spare of the hub by one site, which must fail.
+The spare-use report of each ECO (reports/eco.spares.rpt in the ECO's
+build folder) lists each gate of the patch with its master, the spare that
+it took, its centroid and the distance between them. The floorplan check
+reports the spares of every level by field and chain, and fails on an
+untied or movable spare (Rowan-DM floorplan, clocks and power, section 10).
