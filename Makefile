@@ -178,8 +178,9 @@ ci:
 # runs even after a failure, and its time goes to the step report.
 SIGNOFF_STEPS := synth final-all views-dm_cluster views-dm_hub \
                  $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm)) checks \
-                 eco equivalence-eco $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)) handoff \
-                 compare-views compare-models memory-paths
+                 eco equivalence-eco $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)) \
+                 round $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_round,dm_hub rowan_dm rowan_dm_revb)) \
+                 compare-masks handoff compare-views compare-models memory-paths
 SIGNOFF_REPORT := $(BUILD)/signoff/steps.rpt
 
 .PHONY: signoff
@@ -214,32 +215,30 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run s
 # Release
 # ----------------------------------------------------------------------------
 
-# A release builds both grades from empty and compares their layouts,
-# partition views and hand-off views with the sums of the release that first
-# gave them: runs/release_1_0.sha256 for the 900 MHz grade (without the
-# hand-off's model constraints, whose reg_clk bounds a fix in release 1.1
-# moved) and runs/release_1_1.sha256 for the 1 GHz grade and those model
-# constraints. When the bench, the test cases or the design files' runs
-# differ from those of the previous release, whose sums
-# runs/release_bench.sha256 holds, both grades are signed off at the release
-# bars. Otherwise they are signed off again only if a sum differs. Every step
-# runs, and the last lines say which failed.
-RELEASE_SUMS   := runs/release_1_0.sha256 runs/release_1_1.sha256
-RELEASE_BENCH  := runs/release_bench.sha256
-RELEASE_REPORT := build/release/steps.rpt
-BENCH_FILES     = $(sort $(wildcard tb/*.sv tests/cases/*.svh tests/hub/*.sv designs/*.json))
+# A release builds both grades from empty and signs off every configuration
+# of both at the release bars: the spare base in both revisions and metal
+# revision 1 on both, sixteen in all, with the own checks, the mask
+# comparison, the hand-off of the four products and the comparisons of
+# views and models with flat timing. The layouts and views are then set
+# against the release's own sums (RELEASE_SUMS); where that file does not
+# exist yet, make release-sums writes it from this build. The sums of
+# releases 1.0 and 1.1 stay with their commits. Every step runs, and the
+# last lines say which failed.
+RELEASE_VERSION := 1.2
+RELEASE_SUMS    := runs/release_$(subst .,_,$(RELEASE_VERSION)).sha256
+RELEASE_REPORT  := build/release/steps.rpt
 
 # $(call release_files,BUILD,GRADE_FOLDER): the files of a grade, relative
 # to BUILD
 release_files = $(foreach level,$(LAYOUT_LEVELS),$(2)$(level)/6_final.def $(2)$(level)/6_final.gds) \
-                $(patsubst $(1)/%,%,$(foreach block,$(PARTITIONS) revb/dm_cluster, \
+                $(patsubst $(1)/%,%,$(foreach block,$(PARTITIONS) revb/dm_cluster round/dm_hub, \
                     $(wildcard $(1)/$(2)$(block)/views/*.lef $(1)/$(2)$(block)/views/*.lib))) \
                 $(addprefix $(2),revb/dm_cluster/6_final.def revb/dm_cluster/6_final.gds revb/rowan_dm/6_final.gds) \
+                $(addprefix $(2),round/dm_hub/6_final.def round/dm_hub/6_final.gds round/rowan_dm/6_final.def \
+                    round/rowan_dm/6_final.gds round_b/rowan_dm/6_final.gds) \
                 $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(2)handoff/$(revision)/,$(HANDOFF_FILES)))
-model_sdc_files = $(filter %/rowan_dm_ss.sdc %/rowan_dm_tt.sdc %/rowan_dm_ff.sdc %/rowan_dm_shift_ss.sdc \
-                    %/rowan_dm_shift_ff.sdc,$(1))
 
-.PHONY: release compare-release release-sums bench-sums
+.PHONY: release compare-release release-sums
 release:
 	@mkdir -p $(dir $(RELEASE_REPORT))
 	@printf '%-28s %8s  %s\n' step seconds result > $(RELEASE_REPORT)
@@ -250,47 +249,26 @@ release:
 	    printf '%-28s %8d  %s\n' "$$*" $$(( $$(date +%s) - start )) $$result >> $(RELEASE_REPORT); \
 	    [ $$result = pass ]; \
 	}; \
-	if sha256sum $(BENCH_FILES) | cmp -s - <(grep -v '^#' $(RELEASE_BENCH)); then \
-	    echo "bench as in the previous release"; \
-	    run_step synth final-all eco handoff GRADE=1ghz; \
-	    run_step synth final-all eco handoff; \
-	    run_step compare-models GRADE=1ghz; \
-	    run_step compare-models; \
-	    run_step compare-release || { failures=$${failures% compare-release}; \
-	        run_step signoff RELEASE=1 GRADE=1ghz; run_step signoff RELEASE=1; }; \
-	else \
-	    echo "bench changed since the previous release: both grades are signed off"; \
-	    run_step signoff RELEASE=1 GRADE=1ghz; \
-	    run_step signoff RELEASE=1; \
-	    run_step compare-release; \
-	fi; \
+	run_step signoff RELEASE=1 GRADE=1ghz; \
+	run_step signoff RELEASE=1; \
 	run_step bench-periods; \
+	run_step mask-bad-input; \
+	if [ -f $(RELEASE_SUMS) ]; then run_step compare-release; \
+	else run_step release-sums; echo "$(RELEASE_SUMS) written: commit it with the release"; fi; \
 	cat $(RELEASE_REPORT); \
 	if [ -n "$$failures" ]; then echo "failed:$$failures" >&2; exit 1; fi
 
-# Both grades against their released sums, file by file
+# Both grades against the release's sums, file by file
 compare-release:
-	@cd build && sha256sum --check --strict $(addprefix $(CURDIR)/,$(RELEASE_SUMS))
+	@cd build && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS)
 
-# release-sums writes the sums of a release in its build folder
-# (RELEASE_BUILD), built from empty: RELEASE_NAME=1.0 for the 900 MHz grade,
-# RELEASE_NAME=1.1 for the 1 GHz grade and the 900 MHz model constraints.
-# bench-sums writes those of the bench files in the checkout.
+# The sums of both grades of a release, built from empty in RELEASE_BUILD
 RELEASE_BUILD ?= build
-RELEASE_NAME  ?= 1.0
-RELEASE_SET_1.0 = $(filter-out $(call model_sdc_files,$(call release_files,$(RELEASE_BUILD),)), \
-                    $(call release_files,$(RELEASE_BUILD),))
-RELEASE_SET_1.1 = $(call release_files,$(RELEASE_BUILD),1ghz/) \
-                  $(call model_sdc_files,$(call release_files,$(RELEASE_BUILD),))
-
 release-sums:
 	@cd $(RELEASE_BUILD) && { \
-	    echo "# Generated by make release-sums from release $(RELEASE_NAME), built from an empty folder"; \
-	    sha256sum $(sort $(RELEASE_SET_$(RELEASE_NAME))); } > $(CURDIR)/runs/release_$(subst .,_,$(RELEASE_NAME)).sha256
-
-bench-sums:
-	@{ echo "# Generated by make bench-sums in a checkout of release $(RELEASE_NAME): its bench, test cases and design files"; \
-	    sha256sum $(BENCH_FILES); } > $(RELEASE_BENCH)
+	    echo "# Generated by make release-sums from release $(RELEASE_VERSION), built from an empty folder"; \
+	    sha256sum $(sort $(call release_files,$(RELEASE_BUILD),) $(call release_files,$(RELEASE_BUILD),1ghz/)); \
+	    } > $(CURDIR)/$(RELEASE_SUMS)
 
 # ----------------------------------------------------------------------------
 # IR feed points of the partitions

@@ -192,7 +192,7 @@ compare-views: check-flat-timing
 # the models and their constraints come from MODEL_VIEWS, so that a failing
 # case can stand in for them. Run after the hand-off.
 # Scan shift has models at SS and FF only, so its TT run is left out.
-COMPARE_REVISIONS ?= base revb
+COMPARE_REVISIONS ?= base revb round revb_round
 COMPARE_MODES     ?= func shift
 COMPARE_CORNERS   ?= SS TT FF
 COMPARE_FLAT      ?= $(BUILD)/handoff

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF           := $(BUILD)/handoff
-HANDOFF_REVISIONS := base revb
+HANDOFF_REVISIONS := base revb round revb_round
 HANDOFF_SCRIPTS   := flow/lib/run_handoff.tcl flow/lib/common.tcl scripts/read_flat_bank.tcl
 HANDOFF_MODEL_SDC := $(HANDOFF)/rowan_dm.model.sdc
 HANDOFF_WORK      := $(HANDOFF)/work
@@ -26,6 +26,26 @@ HANDOFF_DIR_base_rowan_dm   := $(BUILD)/rowan_dm
 HANDOFF_DIR_revb_dm_cluster := $(BUILD)/revb/dm_cluster
 HANDOFF_DIR_revb_dm_hub     := $(BUILD)/dm_hub
 HANDOFF_DIR_revb_rowan_dm   := $(BUILD)/rowan_dm
+
+# Metal revision 1 (A1 and B1) changes the hub and the top's own layout in
+# metal, on either cluster.
+HANDOFF_GDS_round                 := $(ROUND)/rowan_dm/6_final.gds
+HANDOFF_GDS_revb_round            := $(ROUND_B)/rowan_dm/6_final.gds
+HANDOFF_DIR_round_dm_cluster      := $(BUILD)/dm_cluster
+HANDOFF_DIR_round_dm_hub          := $(ROUND)/dm_hub
+HANDOFF_DIR_round_rowan_dm        := $(ROUND)/rowan_dm
+HANDOFF_DIR_revb_round_dm_cluster := $(REVB)/dm_cluster
+HANDOFF_DIR_revb_round_dm_hub     := $(ROUND)/dm_hub
+HANDOFF_DIR_revb_round_rowan_dm   := $(ROUND)/rowan_dm
+
+# The ID register of each product, and the spare-use reports of metal
+# revision 1
+HANDOFF_ID_base       := 0x524D0100
+HANDOFF_ID_revb       := 0x524D0100
+HANDOFF_ID_round      := 0x524D0101
+HANDOFF_ID_revb_round := 0x524D0101
+HANDOFF_SPARES_round      := $(ROUND)/dm_hub/reports/eco.spares.rpt $(ROUND)/rowan_dm/reports/eco.spares.rpt
+HANDOFF_SPARES_revb_round := $(HANDOFF_SPARES_round)
 
 # Partition views of a revision, as block_views of the top's setup lists them
 handoff_views     = $(foreach block,$(PARTITIONS),$(block) $(HANDOFF_DIR_$(1)_$(block))/views)
@@ -153,12 +173,14 @@ $(HANDOFF)/$(1)/rowan_dm.shift.sdc: $(SHIFT_SDC_rowan_dm)
 	cp $$< $$@
 
 # Rewritten only when a size, a sum, a figure or the commit has changed. The
-# manifest also records the cluster's loop slack, and for revision B the
-# ECO's added and moved cells, from the cluster's final layout summary.
+# manifest also records the product's ID, the cluster's loop slack, for
+# revision B the ECO's added and moved cells from the cluster's final layout
+# summary, and for metal revision 1 the spares that its ECO took.
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	@$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ \
-	    --cluster-summary $(HANDOFF_DIR_$(1)_dm_cluster)/reports/6_final.summary.rpt $(if $(filter revb,$(1)),--eco) \
-	    $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES))
+	    --cluster-summary $(HANDOFF_DIR_$(1)_dm_cluster)/reports/6_final.summary.rpt \
+	    $(if $(filter revb revb_round,$(1)),--eco) --id $(HANDOFF_ID_$(1)) \
+	    $(addprefix --spare-use ,$(HANDOFF_SPARES_$(1))) $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES))
 
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 .PHONY: handoff-$(1)

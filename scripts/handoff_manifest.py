@@ -19,6 +19,9 @@ def parse_arguments():
     parser.add_argument("--cluster-summary", required=True,
                         help="the cluster's final layout summary of this revision")
     parser.add_argument("--eco", action="store_true", help="the cluster is an ECO of the base layout")
+    parser.add_argument("--id", required=True, help="the ID register's value of this product")
+    parser.add_argument("--spare-use", action="append", default=[],
+                        help="spare-use report of a level's metal-only ECO")
     parser.add_argument("files", nargs="+")
     return parser.parse_args()
 
@@ -63,6 +66,23 @@ def cluster_figures(path, eco):
     return [(name, found[name]) for name in wanted]
 
 
+# Spares taken by a metal-only ECO, by master
+def spare_use(path):
+    counts = {}
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("gate"):
+        sys.exit(f"manifest: {path} is not a spare-use report")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 6:
+            sys.exit(f"manifest: {path}: unread line '{line}'")
+        counts[fields[1]] = counts.get(fields[1], 0) + 1
+    if not counts:
+        sys.exit(f"manifest: {path} lists no spare")
+    return counts
+
+
 def main():
     arguments = parse_arguments()
     paths = [Path(name) for name in arguments.files]
@@ -79,6 +99,12 @@ def main():
         f"# dm_cluster final layout, from {arguments.cluster_summary}",
     ]
     lines += [f"{name:<12}  {value}" for name, value in cluster_figures(arguments.cluster_summary, arguments.eco)]
+    lines += ["", f"id            {arguments.id}"]
+    for path in arguments.spare_use:
+        counts = spare_use(path)
+        lines += ["", f"# metal-only ECO, spares taken, from {path}",
+                  f"{'spares':<12}  {sum(counts.values())}"]
+        lines += [f"{master:<24}  {count}" for master, count in sorted(counts.items())]
     lines += [
         "",
         f"{'file':<{width}}  {'bytes':>12}  sha256",
