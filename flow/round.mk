@@ -259,3 +259,22 @@ mask-bad-input: $(BUILD)/dm_hub/6_final.gds
 	@mkdir -p $(CHECKS)/masks/cases
 	$(MERGE_PYTHON) tests/cases/mask_cases.py --gds $< --top dm_hub --instance $(MASK_CASE) \
 	    --layermap $(MASK_MAP) --allow-empty '$(MASK_EMPTY)' --out $(CHECKS)/masks/cases
+
+# ----------------------------------------------------------------------------
+# Level-table paths
+# ----------------------------------------------------------------------------
+
+# The worst path into each entry of the level table on the spare base and
+# after the ECO, setup at SS and hold at FF. The list has no limit of its
+# own: sign-off's slack check judges the same paths.
+.PHONY: level-paths
+level-paths: $(BUILD)/dm_hub/6_final.odb $(ROUND)/dm_hub/6_final.odb
+	@mkdir -p $(CHECKS)/level_paths
+	@for set in base:$(BUILD)/dm_hub round:$(ROUND)/dm_hub; do for corner in ss ff; do \
+	    name=$${set%%:*}; dir=$${set#*:}; \
+	    LEVEL=dm_hub BUILD_DIR=$$dir FLOW_HOME=$(FLOW_HOME) SDC=$(SDC_dm_hub) CORNER=$$corner \
+	    LEVEL_REPORT=$(CHECKS)/level_paths/$${name}_$$corner.rpt \
+	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/level_paths.tcl > $(CHECKS)/level_paths/$${name}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/level_paths/$${name}_$$corner.log; exit 1; }; \
+	    tail -n 1 $(CHECKS)/level_paths/$${name}_$$corner.rpt | sed "s/^/$$name $$corner: /"; \
+	done; done
