@@ -344,7 +344,8 @@ proc is_scan_flop {inst} {
 }
 
 # Scan inputs and ports reached from a net, through the buffers and inverters
-# that repair may have put on it.
+# that repair may have put on it. Repair also takes clock-tree inverters for
+# data (CKINVDCx20 on a cluster chain).
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -361,7 +362,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} {
         set out [$inst getFirstOutput]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
