@@ -8,8 +8,10 @@ blocks in one row along its north edge, with its own logic in a strip along the
 south edge. Every size below is derived in the floorplan scripts of the flow
 (flow/LEVEL/floorplan.tcl) from the synthesized netlist. The RTL is frozen at
 commit 4d5b124, so the netlist and the outlines no longer change, and the
-sign-off limits hold each level's die area as a goal. The figures given here
-come from the synthesis of the frozen RTL in runs R24 to R26.
+sign-off limits hold each level's die area as a goal. The netlist figures
+come from the synthesis of the frozen RTL in runs R24 to R26, and the layout
+figures from the spare base at 900 MHz (runs R62 to R79, own checks C12),
+unless a section names another run or grade.
 
 1 Partition outlines
 ====================
@@ -25,7 +27,8 @@ The cluster's die width plus an 11 um channel is held to a whole number of
 the difference, which keeps the utilization and leaves the aspect at 1.11.
 
 The following table gives the derivation of the frozen outlines, from the
-floorplan stage of runs R24 and R25.
+floorplan stage of runs R24 and R25, which the spare base repeats unchanged
+(2_floorplan.area.rpt).
 
 ==================================  ==================  ==================
 Quantity                            dm_cluster          dm_hub
@@ -58,15 +61,15 @@ mid-height of their quadrant, with their pin edge facing into the quadrant. The
 composition table is flush with the south core edge, 2 um west of the clock pin,
 with its pins facing east. No macro leaves a row segment narrower than 14 um.
 
-The table gives the macros. Coordinates are of the lower-left corner, in die
-coordinates.
+The table gives the macros as the final DEF places them. Coordinates are of
+the lower-left corner, in die coordinates.
 
 ==============================  ==============  ==================  ======  ========
 Instance                        Macro           Corner (um)         Orient  Pins
 ==============================  ==============  ==================  ======  ========
 g_engine[0].u_buffer.u_ram      fakeram7_64x21  1.080, 18.912       MY      east
-g_engine[1].u_buffer.u_ram      fakeram7_64x21  1.080, 65.616       MY      east
-g_engine[2].u_buffer.u_ram      fakeram7_64x21  79.594, 65.616      R0      west
+g_engine[1].u_buffer.u_ram      fakeram7_64x21  1.080, 65.376       MY      east
+g_engine[2].u_buffer.u_ram      fakeram7_64x21  79.594, 65.376      R0      west
 g_engine[3].u_buffer.u_ram      fakeram7_64x21  79.594, 18.912      R0      west
 u_comp_table.u_ram              fakeram7_64x28  26.460, 1.104       MY      east
 ==============================  ==============  ==================  ======  ========
@@ -134,8 +137,9 @@ same name. Its port buffer stands in the strip, however (section 6.2).
 The top is a 3:1 rectangle. The partitions stand in one row, west to east
 u_cluster0, u_cluster1, u_cluster2, u_cluster3 and u_hub, unmirrored, with
 their south edges on one line so that all their pins face the strip. The row
-starts 5.184 um from the west edge and ends at least 5 um from the east edge,
-and its tallest partition ends at least 5 um from the north edge.
+starts 5.184 um from the west edge and ends at least 5 um from the east edge.
+Its south line lies 5 um plus the tallest partition's height below the north
+edge, snapped to the 0.432 um grid, which leaves 4.968 um above the clusters.
 
 The clusters repeat every 97.2 um, eighteen M7 pitches, so every partition
 sees the M7 straps at the same places. With a cluster 86.184 um wide the
@@ -147,7 +151,8 @@ edge). The channels between partitions, the channel of 10 um between the row
 and the strip, and the other edge margins hold no cells. The strip holds the
 top's own logic, the link stages and their repeaters, and the clock trunk.
 
-The table gives the derivation.
+The table gives the derivation, with the row and the strip as the floorplan
+stage places them (2_floorplan.log and 2_floorplan.def).
 
 ==================================  ==========================================
 Quantity                            Value
@@ -156,8 +161,8 @@ Row width                           4 x 97.2 + 90.882 = 479.682 um
 Die width                           5.184 + 479.682 + 5 = 489.888 um
 Die height                          489.888 / 3 = 163.35 um (on the row grid)
 Die area                            489.888 x 163.35 = 80,023 um2
-Partition south edges               y = 62.640 um
-Strip                               y = 1.08 to 52.38 um, 51.30 um high
+Partition south edges               y = 63.072 um
+Strip                               y = 1.08 to 52.92 um, 51.84 um high
 Partition origins (x, um)           5.184, 102.384, 199.584, 296.784, 393.984
 ==================================  ==========================================
 
@@ -209,22 +214,24 @@ column, to 0.1 um on either side, before routing. Without this the hub's
 register files left 211 router markers, all at their pins. The top has no
 memory of its own.
 
-The following table gives the routed levels. Timing is on extracted wires,
-setup at SS and hold at SS and FF.
+The following table gives the routed levels of the spare base, from the
+flow's final reports (6_final.summary.rpt) and, for wire and vias, the
+detailed router's log (5_route.log). Timing is on extracted wires, setup at SS
+and hold at SS and FF.
 
 ===========================  ===========  ===========  ===========
 Quantity                     dm_cluster   dm_hub       rowan_dm
 ===========================  ===========  ===========  ===========
-Cells (no fill)              32,482       20,690       10,255
-Cell area (um2)              4,106.9      3,335.4      1,340.3
-Utilization                  57.0%        57.2%        54.2%
-Setup slack, SS (ps)         15.5         140.3        146.1
-Engine loop slack, SS (ps)   21.8         .            .
-Hold slack, SS (ps)          27.1         30.6         35.5
-Hold slack, FF (ps)          9.7          10.7         14.3
-Hold slack, shift (ps)       9.7          10.7         3.6
-Signal wire (um)             129,291      94,424       189,420
-Vias                         297,256      194,105      117,952
+Cells (no fill)              33,770       21,506       13,095
+Cell area (um2)              4,280.6      3,441.0      1,608.4
+Utilization                  59.4%        58.5%        54.4%
+Setup slack, SS (ps)         27.2         118.5        123.8
+Engine loop slack, SS (ps)   28.8         .            .
+Hold slack, SS (ps)          29.7         31.8         37.2
+Hold slack, FF (ps)          10.5         12.3         14.1
+Hold slack, shift (ps)       10.5         12.3         7.5
+Signal wire (um)             135,085      95,580       171,453
+Vias                         306,378      196,770      127,223
 Router markers               0            0            0
 SLVT share                   0%           0%           0%
 ===========================  ===========  ===========  ===========
@@ -370,16 +377,18 @@ partition pin delay plus the partitions' insertion delay, taken from their
 routed runs, so that every register of the bank meets one latency target.
 
 The table gives the budgets at SS, measured flat across the bank, with the
-routed figures.
+routed figures of the spare base. Insertion and skew come from the flat clock
+tree check (C12), the trunk from the top's final clock report and the
+partition from the partitions' own (6_final.clock.rpt).
 
-============================  ==========  ==========
+============================  ==========  ==============
 Quantity                      Budget ps   Routed ps
-============================  ==========  ==========
-Insertion delay               595         385
-Trunk to a partition pin      250         216 to 222
-Inside a partition            250         159
-Skew over all registers       100         40
-============================  ==========  ==========
+============================  ==========  ==============
+Insertion delay               595         385.1
+Trunk to a partition pin      250         218.1 to 225.9
+Inside a partition            250         166.5
+Skew over all registers       100         44.9
+============================  ==========  ==============
 
 The layout is placed with ideal clocks. The clock stage builds the trunk and the
 trees, then reads the constraints again with the tree built, so that the port
@@ -392,29 +401,34 @@ hold with both corners and both modes loaded. Hold is repaired to a margin of
 
 A partition's tree is built of BUFx4, BUFx8 and BUFx12f cells with a BUFx12f
 root, with clock wires estimated on M5 and a skew bound of 50 ps. In the
-cluster each engine's clock gate (ICGx1) stands near the root of the tree, 42
-to 46 ps after the pin at SS, and feeds a subtree of its own engine's 437
-registers. Gates are never copied, so that every branch has exactly one root.
+cluster each engine's clock gate (ICGx1) stands near the root of the tree and
+feeds a subtree of its own engine's 437 registers, none of them a spare flop
+(final.v). In release 1.1.1 the gates stood 42 to 46 ps after the pin at SS.
+Gates are never copied, so that every branch has exactly one root.
 
 The memories' clock pins are taken off the clock net before the tree is built,
 because the tree builder would give them a macro tree of their own, clocked far
 from the flops that write them. Afterwards each memory gets a BUFx12f of its
 own, fed from the same net as the leaf buffer nearest to it, so that it is
-clocked close to that leaf's registers (154 to 158 ps at SS in the cluster, 153
-to 161 ps in the hub). In the hub, memory clock pins hung on the leaf itself,
-25 fF each, delayed that leaf's registers by up to 67 ps.
+clocked close to that leaf's registers. In release 1.1.1 the memories were
+clocked at 154 to 158 ps at SS in the cluster and 153 to 161 ps in the hub.
+In the hub, memory clock pins hung on the leaf itself, 25 fF each, delayed
+that leaf's registers by up to 67 ps.
 
-The table gives the routed trees.
+The table gives the routed trees of the spare base, with the tree's size from
+the clock stage's reports (4_cts.log and 4_cts.memory_clocks.rpt) and the
+latencies from the final clock report (6_final.clock.rpt). The registers
+include the spare flops, 31 in the cluster and 32 in the hub.
 
 =================================  ===============  ===============
 Quantity                           dm_cluster       dm_hub
 =================================  ===============  ===============
-Registers                          2,107            4,878
-Tree buffers, levels               121, 5           168, 4
+Registers                          2,138            4,910
+Tree buffers, levels               141, 5           165, 4
 Memory clock buffers               5                4
-Register latency, SS (ps)          139.6 to 158.6   127.0 to 148.3
-Mean register latency, SS (ps)     151.6            137.4
-Mean register latency, FF (ps)     88.8             82.0
+Register latency, SS (ps)          155.9 to 166.5   126.1 to 147.0
+Mean register latency, SS (ps)     161.4            138.2
+Mean register latency, FF (ps)     94.6             82.4
 =================================  ===============  ===============
 
 8.3 Top trunk
@@ -439,51 +453,57 @@ The trunk's nets carry a non-default rule of double spacing at the least width,
 because the width tables of M2 to M7 hold no double width and the router would
 taper a wider wire. Trunk cells are marked dont-touch.
 
-The table gives the routed arrival at each partition clock pin.
+The table gives the routed arrival at each partition clock pin, from the
+top's final clock report (6_final.clock.rpt).
 
 ==========  ==========  ==========
 Pin         SS ps       FF ps
 ==========  ==========  ==========
-u_cluster0  215.9       144.7
-u_cluster1  215.6       144.4
-u_cluster2  221.8       143.8
-u_cluster3  218.2       146.9
-u_hub       218.5       147.2
+u_cluster0  218.5       146.8
+u_cluster1  218.1       146.4
+u_cluster2  225.9       146.1
+u_cluster3  220.4       148.7
+u_hub       218.7       147.1
 ==========  ==========  ==========
 
-The trunk is tuned on placement estimates, which put the pins about 40 ps
-later than extraction does, and u_cluster2 ends 3 to 6 ps later than the
-others once routed.
+The trunk is tuned on placement estimates, which put the pins 41 to 47 ps
+later than extraction does (4_cts.branches.rpt), and u_cluster2 ends 5.5 to
+7.8 ps later than the others once routed.
 
 8.4 Register branch and reg_clk
 -------------------------------
 
-A BUFx12f beside the branch point feeds the top's 1,387 clk registers. The tree
-builder builds their tree below it (51 buffers, 3 levels, 103 to 109 ps). BUFx4
-delay cells are then added one at a time at the branch's root until the mean
-register latency reaches the target, which is the mean over the five
-partitions of pin arrival plus that partition's routed mean register latency
-(408 ps on estimates, reached with 5 cells). reg_clk has a tree of its own for
-its 84 registers (8 buffers, 103 ps at SS), with no relation to clk.
+A BUFx12f beside the branch point feeds the top's 1,409 clk registers, 22
+spare flops among them. The tree builder builds their tree below it (71
+buffers, 4 levels, 156.4 to 161.4 ps on estimates, 4_cts.log). BUFx4 delay
+cells are then added one at a time at the branch's root until the mean
+register latency is within half a cell's delay of the target, which is the
+mean over the five partitions of pin arrival plus that partition's routed mean
+register latency. The target is 421.8 ps on estimates, and 3 cells bring the
+mean to 411.6 ps (4_cts.register_branch.rpt). reg_clk has a tree of its own
+for its 84 registers (8 buffers, 101.0 to 104.6 ps at SS once routed), with no
+relation to clk.
 
-The table gives the routed latency of every group of clk registers, a
-partition's as its pin arrival plus its own routed latency.
+The table gives the routed latency of every group of clk registers from the
+top's final clock report (6_final.clock.rpt), a partition's as its pin
+arrival plus its own routed latency.
 
 ============  =================  =================
 Registers     SS ps              FF ps
 ============  =================  =================
-top           380.0 to 385.4     232.5 to 238.3
-u_cluster0    355.5 to 374.5     225.8 to 238.5
-u_cluster1    355.2 to 374.2     225.5 to 238.2
-u_cluster2    361.4 to 380.4     224.9 to 237.6
-u_cluster3    357.8 to 376.8     228.0 to 240.7
-u_hub         345.5 to 366.8     221.9 to 238.8
-bank          345.5 to 385.4     221.9 to 240.7
+top           365.2 to 385.1     226.7 to 234.9
+u_cluster0    374.4 to 385.0     237.9 to 244.8
+u_cluster1    374.0 to 384.6     237.5 to 244.4
+u_cluster2    381.8 to 392.4     237.2 to 244.1
+u_cluster3    376.3 to 386.9     239.8 to 246.7
+u_hub         344.8 to 365.7     221.7 to 238.0
+bank          344.8 to 392.4     221.7 to 246.7
 ============  =================  =================
 
-The top's registers end 13 ps later than the clusters' mean and 27 ps later
-than the hub's, because the branch is matched on estimates and to the mean over
-the partitions. The spread over the bank is 39.9 ps at SS and 18.8 ps at FF.
+At SS the top's registers have a mean latency of 379.5 ps, 2.6 ps earlier
+than the mean of the clusters' and 22.6 ps later than the hub's, because the
+branch is matched on estimates and to the mean over the partitions. The spread
+over the bank is 47.6 ps at SS and 25.0 ps at FF.
 
 9 Scan
 ======
@@ -503,14 +523,16 @@ The flops of the reset and crossing synchronizers (the registers first_stage and
 second_stage of their wrappers) keep their plain cells and stay out of every
 chain, so no chain ends on a synchronizer's first stage.
 
-The table gives the chains and their lengths with the first synthesis.
+The table gives the chains of the spare base and their lengths, spare flops
+included, from the placement's scan report (3_place.scan.rpt), the same at
+both grades. The scan shift passed on every chain at both grades (C12, C13).
 
 ===========  ===========  =======  =====================
 Level        Chains       Clock    Flops per chain
 ===========  ===========  =======  =====================
-dm_cluster   0 to 7       clk      263 or 264
-dm_hub       0 to 15      clk      304 or 305
-rowan_dm     48 to 54     clk      196 or 197
+dm_cluster   0 to 7       clk      267 or 268
+dm_hub       0 to 15      clk      306 or 307
+rowan_dm     48 to 54     clk      199 or 200
 rowan_dm     55           reg_clk  78
 ===========  ===========  =======  =====================
 
@@ -574,28 +596,30 @@ hub syn_*                495 ps       495 ps       bank's 445 ps and 50 ps of wi
 11.2 Routed levels
 ------------------
 
-The following table gives the grade's routed levels from the flow's final
-reports. Timing is on extracted wires, setup at SS and hold at SS and FF. The
-sign-off figures are in the runs (R42 to R44).
+The following table gives the grade's routed levels of the spare base, from
+the flow's final reports (6_final.summary.rpt). Timing is on extracted wires,
+setup at SS and hold at SS and FF. The sign-off figures are in the spare
+base's runs (R62 to R79).
 
 ===========================  ===========  ===========  ===========
 Quantity                     dm_cluster   dm_hub       rowan_dm
 ===========================  ===========  ===========  ===========
-Cells (no fill)              33,886       20,838       13,077
-Cell area (um2)              4,290.1      3,354.4      1,596.8
-Utilization                  59.5%        57.4%        54.4%
-Setup slack, SS (ps)         23.1         70.3         57.1
-Engine loop slack, SS (ps)   24.5         .            .
-Hold slack, SS (ps)          34.6         24.3         36.6
-Hold slack, FF (ps)          12.8         10.6         13.1
-Hold slack, shift (ps)       12.8         10.6         10.3
+Cells (no fill)              34,057       21,523       12,972
+Cell area (um2)              4,283.5      3,434.4      1,593.4
+Utilization                  59.4%        58.4%        54.4%
+Setup slack, SS (ps)         22.0         67.0         71.2
+Engine loop slack, SS (ps)   22.9         .            .
+Hold slack, SS (ps)          31.1         27.1         36.2
+Hold slack, FF (ps)          11.5         10.1         14.6
+Hold slack, shift (ps)       11.5         10.1         14.1
 Router markers               0            0            0
-SLVT share                   13.2%        0%           0%
+SLVT share                   15.9%        0%           0%
 ===========================  ===========  ===========  ===========
 
-The cluster's utilization rose from 57.0% to 59.5% with the repair at
-placement. Its SLVT cells stand in the engines' cones, 984 to 1,172 an
-engine (R38).
+The repair at placement raises the cluster's utilization to 58.1%, against
+56.5% at 900 MHz (3_place.summary.rpt), and both grades end at 59.4%. Its SLVT
+cells stand in the engines' cones, 1,236 to 1,470 an engine by the last report
+of the Vt swap (5_global.vt_swap.rpt).
 
 11.3 Grid
 ---------
@@ -633,11 +657,13 @@ rowan_dm    regport  3 x 2   the read-data registers'              plain  6     
                              bounding box (u_config.read_data_q*)
 ==========  =======  ======  ====================================  =====  ======  =====
 
-The spares are about 1% of the cluster's cells, 3.7% of the hub's placed
-cells and 2.4% of the top's. They are inserted after the first global
-placement, so the starting utilization of section 1 is still that of the
-function netlist at the floorplan. The chain lengths of section 9 predate
-the spare flops, each of which adds one flop to a chain. The hub's mapper
+The floorplan check gives the spares as 1.08% of the cluster's placed cells,
+4.39% of the hub's and 2.38% of the top's at 900 MHz, and 1.03%, 4.39% and
+2.37% at 1 GHz. They are inserted after the first global placement, so the
+starting utilization of section 1 is still that of the function netlist at
+the floorplan. The chain lengths of section 9 include the spare flops, 31 in
+the cluster's chains 0, 2, 3, 4, 6 and 7, 32 in the hub's chains 1, 3, 6, 10,
+11, 13 and 15, and 22 in the top's chains 48, 49, 51 and 54. The hub's mapper
 field was sized after the trial ECO (Rowan-DM specification, section 9.2).
 
 12.2 Hub fields

@@ -58,8 +58,9 @@ lines are changed for the model:
 - The model has no tree, so it cannot give back the credit for the clock
   path that a launching register shares with the register nearest the mean.
   Each moved budget is widened by the credit that the flat bank gives its
-  port, which a comment line of the file states (up to 18.9 ps at 900 MHz and
-  38.6 ps at 1 GHz, at SS).
+  port, which a comment line of the file states. In the spare base's hand-off
+  the credit at SS is up to 18.9 ps in functional mode and 46.9 ps in shift
+  mode at 900 MHz, and 19.0 ps and 49.9 ps at 1 GHz.
 
 The models' clock-to-output arcs hold delays without derating, and the
 derates of the file apply to them, so no other derate may be set on the
@@ -73,10 +74,11 @@ constraints with shift views of both partitions, and scan_in and scan_out
 must be timed on them.
 
 The partitions' views, from which the top is timed and its models are made,
-were compared (``make compare-views``, runs C5 and C7 of release 1.0). Every path between a
-partition and another partition or the top's registers has the same slack on
+were compared in release 1.1.1, on the layouts of release 1.0 (``make
+compare-views``, runs C5 and C7 of release 1.0). Every path between a
+partition and another partition or the top's registers had the same slack on
 the views as flat, within 0.7 ps. The paths between the hub and the top's
-ports differ by up to 18.8 ps at SS, because their budgets count from the
+ports differed by up to 18.8 ps at SS, because their budgets count from the
 register nearest the mean clock arrival, which on views is chosen among the
 top's own registers and flat among all of the bank's. The models of the top
 are compared with the flat bank in section 3.
@@ -89,8 +91,8 @@ the floorplan document derives in section 5. Signals use M1 to M7. M8 and M9
 carry only the supply mesh.
 
 The following table gives the signal pins by group, from the final DEF of
-run R26, whose layout release 1.0 rebuilt byte for byte, as
-scripts/pin_groups.py reads it. Spans give the first and last pin centre
+the spare base, as scripts/pin_groups.py reads it. They are the pins of run
+R26 and the same at both grades. Spans give the first and last pin centre
 along the edge, from the south-west corner of the die. Both revisions have
 the same pins.
 
@@ -140,16 +142,17 @@ scan_in, scan_out (shift)       5 ns        clk or reg_clk (chain 55)
 
 The spine must balance the block's clk pin against the FEC encoder and the
 synthesis bank with the insertion delay from the pin to the registers. The
-table gives it over all 14,693 clk registers and the 84 reg_clk registers of
-the bank, from the flat clock tree report of run C4 on extracted parasitics.
-Revision B adds no register and leaves the tree as it is.
+table gives it over all 14,871 clk registers, 178 spare flops among them, and
+the 84 reg_clk registers of the bank, from the flat clock tree check of the
+spare base (C12) on extracted parasitics. Revision B adds no register and
+leaves the tree as it is.
 
 ======  ===========================  ==========  ==========================
 Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
 ======  ===========================  ==========  ==========================
-SS      337.5 to 391.1 ps            53.6 ps     107.8 ps
-TT      262.1 to 294.4 ps            32.3 ps     81.7 ps
-FF      218.5 to 239.4 ps            20.9 ps     66.8 ps
+SS      340.2 to 385.1 ps            44.9 ps     102.4 ps
+TT      263.5 to 291.3 ps            27.8 ps     75.8 ps
+FF      220.3 to 243.4 ps            23.1 ps     60.5 ps
 ======  ===========================  ==========  ==========================
 
 rst_n and reg_rst_n are asynchronous. Each needs only a clean edge at the pin.
@@ -157,42 +160,52 @@ clk and reg_clk are unrelated, and the block holds every crossing between them
 internally.
 
 The models under their constraints files were compared with the flat bank
-(``make compare-models``, run M3). Each port's worst setup and hold slack is
-taken in both modes of both revisions, at SS, TT and FF in functional mode
-and at SS and FF in shift mode, once on the model in a netlist that holds
-only the bank, and once on the routed bank from the hand-off's netlists and
-parasitics under the bank's own constraints. A port must have a slack on both
-sides or on neither, and the two may differ by at most 3 ps. The model holds
-each pin's load as one capacitance and meets the driving cell at the pin
-instead of along the routed net, and each moved bound is rounded to 0.1 ps.
+(``make compare-models``, run M8 on the spare base). Each port's worst setup
+and hold slack is taken in both modes of both revisions, at SS, TT and FF in
+functional mode and at SS and FF in shift mode, once on the model in a
+netlist that holds only the bank, and once on the routed bank from the
+hand-off's netlists and parasitics under the bank's own constraints. A port
+must have a slack on both sides or on neither, and the two may differ by at
+most 3 ps. The model holds each pin's load as one capacitance and meets the
+driving cell at the pin instead of along the routed net, and each moved bound
+is rounded to 0.1 ps.
+
+Every port but scan_in[40] is within the 3 ps bound. In both revisions the
+setup of scan_in[40] differs by 3.1 to 3.2 ps at TT and FF in functional mode
+and at FF in shift mode. Its path runs from the hub's pin through its input
+buffer and two hold buffers to cfg_gain_q[48], the first flop of the hub's
+chain 8.
 
 The following table gives the worst slack of each port group on the model
-and flat for the base, in ps. Revision B is within 0.4 ps of it in every
-group. The last column is the largest difference of any port of the group
-in either revision, mode or corner.
+and flat for the base, in ps (M8). Revision B is within 0.9 ps of it in every
+group figure but three at FF, where it is lower: fec_ready and syn_* setup by
+9.6 ps and scan_out hold in shift mode by 11.9 ps. The last column is the
+largest difference of any port of the group in either revision, mode or
+corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
-fec_data, fec_valid      func   305.1 / 304.9      89.7 / 90.0        437.3 / 437.4      32.5 / 32.4        -0.4
-fec_ready                func   229.0 / 229.7      110.6 / 110.7      389.5 / 389.8      53.2 / 53.6        -0.7
-syn_*                    func   157.2 / 157.6      133.8 / 133.9      373.5 / 373.6      66.6 / 66.9        -1.1
-reg_* inputs             func   4786.4 / 4786.9    44.6 / 44.0        4865.8 / 4866.4    15.5 / 15.7        -0.9
-reg_* outputs            func   4638.0 / 4638.4    188.8 / 188.8      4795.5 / 4795.8    92.4 / 92.3        -0.6
-rst_n, reg_rst_n         func   1052.0 / 1052.3    none               1079.2 / 1079.4    none               -0.3
-scan_in                  shift  4611.1 / 4611.4    17.3 / 16.5        4776.1 / 4776.7    9.9 / 9.2          -2.4
-scan_out                 shift  4556.0 / 4557.0    103.5 / 103.7      4741.0 / 4741.2    40.3 / 40.6        -1.9
+fec_data, fec_valid      func   268.9 / 268.5      110.7 / 111.2      418.6 / 418.7      44.9 / 45.0        -0.5
+fec_ready                func   183.9 / 184.5      113.5 / 113.5      374.3 / 374.6      54.4 / 54.8        -0.6
+syn_*                    func   122.7 / 122.9      138.5 / 138.4      357.7 / 357.8      67.9 / 68.1        -1.4
+reg_* inputs             func   4798.4 / 4797.3    41.9 / 43.5        4872.4 / 4871.2    13.5 / 15.8        -2.4
+reg_* outputs            func   4633.6 / 4636.0    181.5 / 179.7      4793.6 / 4796.2    93.5 / 91.4        -2.6
+rst_n, reg_rst_n         func   1005.8 / 1006.2    none               1054.6 / 1055.2    none               -0.6
+scan_in                  shift  4625.5 / 4625.5    12.6 / 11.2        4778.4 / 4778.7    12.1 / 10.8        -3.2
+scan_out                 shift  4561.0 / 4562.2    93.9 / 94.0        4748.8 / 4748.6    44.1 / 44.2        -2.4
 =======================  =====  =================  =================  =================  =================  =======
 
 Each cell gives the model's slack, then the flat one. In functional mode
 scan_in and scan_out have only their bounds, and their setup slack at SS is
-824.5 ps and 714.7 ps on the model against 824.8 ps and 715.6 ps flat. The
+844.8 ps and 725.1 ps on the model against 844.9 ps and 726.3 ps flat. The
 other groups have the same slack in shift mode as in functional mode, apart
 from the setup slack of the clk ports, whose period is then 10 ns.
 
-The comparison was seen to fail on a model whose late arc of fec_ready is
-20 ps slow, at -21.7 ps on that port. ``make model-slow-arc`` writes that
-model to build/checks/cases/models, and ``make compare-models`` then reads it
+In release 1.1.1 the comparison was seen to fail on a model whose late arc of
+fec_ready is 20 ps slow, at -21.7 ps on that port. ``make model-slow-arc``
+writes that model to build/checks/cases/models, and ``make compare-models``
+then reads it
 with ``MODEL_VIEWS=build/checks/cases/models COMPARE_REVISIONS=base
 COMPARE_MODES=func COMPARE_CORNERS=SS COMPARE_DIR=build/checks/cases/model_timing``.
 
@@ -202,16 +215,18 @@ COMPARE_MODES=func COMPARE_CORNERS=SS COMPARE_DIR=build/checks/cases/model_timin
 Scan is full, with 56 chains of at most 400 flops. Each chain stays inside one
 partition instance and one clock domain, so no lockup latch is needed. scan_en
 is 0 in functional mode and 1 in shift mode, and opens every engine clock
-gate. The table gives the chains, from the scan reports of runs R24 to R26.
-Revision B adds no flop, so its chains are the same.
+gate. The table gives the chains of the spare base, spare flops included,
+from the placement's scan reports, the same at both grades. The scan shift
+passed on every chain (C12, C13). Revision B adds no flop, so its chains are
+the same.
 
 ========  ==========================  =======  ==============
 Chains    Flops from                  Clock    Flops a chain
 ========  ==========================  =======  ==============
-0 to 31   u_cluster0 to u_cluster3,   clk      263 to 264
+0 to 31   u_cluster0 to u_cluster3,   clk      267 to 268
           chains 8c to 8c + 7
-32 to 47  u_hub                       clk      304 to 305
-48 to 54  top logic                   clk      196 to 197
+32 to 47  u_hub                       clk      306 to 307
+48 to 54  top logic                   clk      199 to 200
 55        register port               reg_clk  78
 ========  ==========================  =======  ==============
 
@@ -224,8 +239,9 @@ its input inverted when n is odd. Chain i runs from scan_in[i] to scan_out[i].
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 each partition, fed where the top's M7 straps land on its M6 straps, and 2% at
 the top, fed on the M9 straps. The table gives the power in the sustained
-workload at TT (0.7 V) and the worst drop of each level, from runs R33 to R35
-and R37 of release 1.0. The current is the same on VDD and VSS.
+workload at TT (0.7 V) and the worst drop of each level in release 1.1.1,
+from runs R33 to R35 and R37 of release 1.0, whose layouts release 1.1.1
+kept. The current is the same on VDD and VSS.
 
 =================  ============  =============  =============  =============
 Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
@@ -289,14 +305,15 @@ applies to its revisions in the same way.
 8.1 What differs
 ----------------
 
-The following table gives what differs from the 900 MHz grade.
+The following table gives what differs from the 900 MHz grade. The SLVT
+shares are those of the spare base's final reports.
 
 ==============================  =======================  =======================
 Item                            900 MHz                  1 GHz
 ==============================  =======================  =======================
 clk period at SS                1,111 ps                 1,000 ps
 Port budgets                    section 3                the same, in absolute time
-SLVT share, cluster             0%                       13.2%
+SLVT share, cluster             0%                       15.9%
 SLVT share, hub and top         0%                       0%
 M8 and M9 strap pitch           21.6 um                  10.8 um
 M9 straps, each net             23                       45, first centres as in
@@ -312,16 +329,16 @@ meets these.
 8.2 Clock insertion
 -------------------
 
-The table gives the insertion delay from the clk pin over all 14,693 clk
-registers and the 84 reg_clk registers, from the flat clock tree report of
-run C8 on extracted parasitics.
+The table gives the insertion delay from the clk pin over all 14,871 clk
+registers and the 84 reg_clk registers, from the flat clock tree check of the
+spare base (C13) on extracted parasitics.
 
 ======  ===========================  ==========  ==========================
 Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
 ======  ===========================  ==========  ==========================
-SS      338.3 to 378.9 ps            40.5 ps     103.6 ps
-TT      261.4 to 286.8 ps            25.5 ps     76.6 ps
-FF      218.1 to 235.5 ps            17.4 ps     61.1 ps
+SS      355.0 to 374.3 ps            19.3 ps     111.5 ps
+TT      271.6 to 284.8 ps            13.2 ps     84.3 ps
+FF      221.6 to 237.9 ps            16.3 ps     68.8 ps
 ======  ===========================  ==========  ==========================
 
 8.3 Memory paths
@@ -331,7 +348,7 @@ The memories' views are typical only, so the slack of every path launched or
 captured at a memory is an estimate. The constraints derate the memory cells
 by 1.10 late and 0.90 early. The table gives the worst setup and hold slack at
 SS into and out of each kind of memory, over all its instances, from ``make
-memory-paths`` on the grade's final layouts.
+memory-paths`` on the grade's final layouts in release 1.1.1.
 
 ====================  =====================  ===========  ===========
 Memory                Use                    Setup ps     Hold ps
@@ -356,35 +373,36 @@ the cells do.
 The port budgets are those of section 3, and the models and their
 constraints are made and used in the same way. The table gives the worst
 slack of each port group on the model and flat for the base at 1 GHz, in ps,
-from run M3. Revision B's group figures differ from the base by up to 16.7 ps
-(scan_out in shift mode at FF), and the last column is the largest difference
-between model and flat in either revision, mode or corner.
+from run M9 on the spare base, in which every port is within 3 ps. Revision
+B's group figures differ from the base by up to 2.4 ps (scan_out setup in
+shift mode at FF), and the last column is the largest difference between
+model and flat in either revision, mode or corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
-fec_data, fec_valid      func   199.3 / 199.0      89.4 / 89.8        326.2 / 326.3      32.3 / 32.4        -0.4
-fec_ready                func   164.3 / 165.0      134.6 / 134.6      308.5 / 308.9      56.3 / 56.7        -0.7
-syn_*                    func   13.8 / 14.3        159.9 / 159.9      235.2 / 235.4      68.7 / 69.0        -1.3
-reg_* inputs             func   4800.2 / 4799.3    34.7 / 36.8        4873.8 / 4872.9    11.6 / 13.8        -2.2
-reg_* outputs            func   4614.8 / 4617.0    211.0 / 209.3      4783.5 / 4785.9    105.8 / 104.1      -2.5
-rst_n, reg_rst_n         func   924.4 / 925.1      none               958.7 / 959.3      none               -0.7
-scan_in                  shift  4613.8 / 4614.1    16.8 / 16.6        4775.1 / 4775.7    8.7 / 8.6          -2.5
-scan_out                 shift  4601.1 / 4602.2    102.8 / 103.0      4757.6 / 4757.5    40.8 / 41.0        -2.4
+fec_data, fec_valid      func   193.9 / 193.7      91.2 / 91.5        325.5 / 325.5      33.6 / 33.7        -0.4
+fec_ready                func   117.9 / 118.5      125.7 / 125.8      286.0 / 286.3      75.3 / 75.6        -0.7
+syn_*                    func   70.3 / 70.7        137.5 / 137.7      283.5 / 283.5      72.7 / 72.9        -1.6
+reg_* inputs             func   4789.3 / 4789.9    41.9 / 42.2        4867.2 / 4868.1    15.4 / 15.7        -1.1
+reg_* outputs            func   4634.1 / 4634.6    187.6 / 187.5      4793.7 / 4794.0    96.6 / 96.4        -0.7
+rst_n, reg_rst_n         func   896.4 / 896.6      none               943.8 / 943.9      none               -0.3
+scan_in                  shift  4634.3 / 4634.6    25.0 / 24.0        4786.2 / 4786.6    15.0 / 13.8        -2.7
+scan_out                 shift  4544.6 / 4545.7    86.5 / 86.7        4760.0 / 4760.4    31.3 / 31.4        -1.8
 =======================  =====  =================  =================  =================  =================  =======
 
-The syn_* outputs keep 14.3 ps of their 445 ps budget at SS. Their worst path
-(syn_data[102]) leaves the top's reset-gate register, which blocks the
-outputs while the clk domain is in reset.
+The syn_* outputs keep 70.7 ps of their 445 ps budget at SS. Their worst path
+(syn_data[11]) leaves the top's reset-gate register, which blocks the outputs
+while the clk domain is in reset.
 
 8.5 Power and drop
 ------------------
 
 The table gives the power in the sustained workload at TT (0.7 V) and the
-worst drop of each level at 1 GHz, from runs R42 to R46, in the form of
-section 5. The IR runs load each 64x21 and 64x28 memory with its own Liberty
-power plus 1.34 mW, and each 128x64 memory with its own plus 3.89 mW, the
-requirements' memory power scaled to 1 GHz.
+worst drop of each level at 1 GHz in release 1.1.1, from runs R42 to R46, in
+the form of section 5. The IR runs load each 64x21 and 64x28 memory with its
+own Liberty power plus 1.34 mW, and each 128x64 memory with its own plus
+3.89 mW, the requirements' memory power scaled to 1 GHz.
 
 =================  ============  =============  =============  =============
 Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
