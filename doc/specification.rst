@@ -622,8 +622,9 @@ net drives at most four loads, and a gate with more is copied.
 
 In the top, read_data[0] of the configuration's read multiplexer is ORed with
 hit_id, the address-0 decode that already feeds the eight ID bits that
-are 1. Two spares, a NOR2 and an inverter, stand in front of
-u_config.read_data_q[0]. The top's layout is the same in A1 and B1.
+are 1. Two spares stand in front of u_config.read_data_q[0]: an inverter of
+read_data[0], and a NAND2 of it with ~hit_id, which the decode already
+drives. The top's layout is the same in A1 and B1.
 
 9.4 Sign-off and checks
 -----------------------
