@@ -179,7 +179,8 @@ ci:
 SIGNOFF_STEPS := synth final-all views-dm_cluster views-dm_hub \
                  $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm)) checks \
                  eco equivalence-eco $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm)) \
-                 round $(addprefix signoff-,$(addsuffix $(GRADE_SUFFIX)_round,dm_hub rowan_dm rowan_dm_revb)) \
+                 round $(addprefix signoff-,dm_hub$(GRADE_SUFFIX)_round rowan_dm$(GRADE_SUFFIX)_round \
+                   rowan_dm$(GRADE_SUFFIX)_revb_round) \
                  compare-masks handoff compare-views compare-models memory-paths
 SIGNOFF_REPORT := $(BUILD)/signoff/steps.rpt
 
@@ -206,7 +207,7 @@ RELEASE         ?=
 SIGNOFF_RUN     := $(SIGNOFF_FLAGS) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm) \
                    $(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm) \
-                   $(addsuffix $(GRADE_SUFFIX)_round,dm_hub rowan_dm rowan_dm_revb)
+                   dm_hub$(GRADE_SUFFIX)_round rowan_dm$(GRADE_SUFFIX)_round rowan_dm$(GRADE_SUFFIX)_revb_round
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_RUN)))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
