@@ -170,11 +170,12 @@ most 3 ps. The model holds each pin's load as one capacitance and meets the
 driving cell at the pin instead of along the routed net, and each moved bound
 is rounded to 0.1 ps.
 
-Every port but scan_in[40] is within the 3 ps bound. In both revisions the
+Every port but scan_in[40] is within the 3 ps bound. In every product the
 setup of scan_in[40] differs by 3.1 to 3.2 ps at TT and FF in functional mode
-and at FF in shift mode. Its path runs from the hub's pin through its input
-buffer and two hold buffers to cfg_gain_q[48], the first flop of the hub's
-chain 8.
+and at FF in shift mode. The difference lies at the port itself: its first
+buffer stands 86 um from the pin, and the model holds that net as one
+capacitance at the driving cell (9.50 ps at FF) where flat timing sees its
+resistance (6.17 ps).
 
 The following table gives the worst slack of each port group on the model
 and flat for the base, in ps (M8). Revision B is within 0.9 ps of it in every
@@ -456,5 +457,14 @@ Target                   Result
 ``make compare-masks``   the layers below M1 of each changed level against the base
 =======================  ===================================================================
 
-``make handoff`` writes the views of A and B only. The rounding and the
-spare cells are described in Rowan-DM specification, section 9.
+``make handoff`` writes the views of all four products, each in
+build/handoff/REVISION (base, revb, round, revb_round), with a manifest that
+gives the product's ID and, for A1 and B1, the spares that the ECO took.
+The rounding and the spare cells are described in Rowan-DM specification,
+section 9.
+
+At 1 GHz the hub of metal revision 1 is not yet closed in the views: its
+timing view, written from the layout flow's own extraction, gives a minimum
+period of 1,008.1 ps, so the 1 GHz tops of A1 and B1 fail sign-off on it,
+although the hub's own sign-off passed at +7.8 ps (record "E2 and R62 to
+R79"). The 900 MHz products and the 1 GHz A and B are not affected.

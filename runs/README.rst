@@ -84,10 +84,32 @@ R58    dm_hub      release          2826ea4   +125.5    0        +8.4      .    
 R59    rowan_dm    release          2826ea4   +142.4    0        +12.3     .         0       78,617     r52_release_1_1_1
 R60    dm_cluster  release, B       2826ea4   +30.5     0        +10.7     .         0       7,827      r52_release_1_1_1
 R61    rowan_dm    release, B       2826ea4   +142.4    0        +12.3     .         0       78,617     r52_release_1_1_1
+E2     dm_hub      trial ECO        ef19372   -8.1      .        +27.8     .         0       7,881      r62_spare_base
+R62    dm_cluster  sign-off         ab0a35f   +35.5     0        +10.3     .         0       7,827      r62_spare_base
+R63    dm_cluster  sign-off, B      ab0a35f   +35.4     0        +10.2     .         0       7,827      r62_spare_base
+R64    dm_cluster  1 GHz            ab0a35f   +28.9     0        +11.2     .         0       7,827      r62_spare_base
+R65    dm_cluster  1 GHz, B         ab0a35f   +10.2     0        +11.1     .         0       7,827      r62_spare_base
+R66    dm_hub      sign-off         ab0a35f   +134.7    0        +7.5      .         0       7,881      r62_spare_base
+R67    dm_hub      1 GHz            ab0a35f   +81.9     0        +11.1     .         0       7,881      r62_spare_base
+R68    dm_hub      sign-off, A1     ab0a35f   +51.4     0        +7.7      .         0       7,881      r62_spare_base
+R69    dm_hub      1 GHz, A1        ab0a35f   +7.8      0        +11.2     .         0       7,881      r62_spare_base
+R70    rowan_dm    sign-off         ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
+R71    rowan_dm    1 GHz            ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R72    dm_cluster  sign-off         ab0a35f   +35.5     0        +10.3     .         0       7,827      r62_spare_base
+R73    rowan_dm    sign-off         ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
+R74    rowan_dm    sign-off, A1     ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
+R75    rowan_dm    1 GHz, A1        ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R76    rowan_dm    sign-off, B      ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
+R77    rowan_dm    1 GHz, B         ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R78    rowan_dm    sign-off, B1     ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
+R79    rowan_dm    1 GHz, B1        ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
 router's checker (flow). A dot marks a figure that the run does not give.
+E2 gives the 1 GHz trial that froze the spare base (T10, the flow's SS and
+FF timing). R62 failed only its record, R70 only the levels check, and R75
+and R79 the hub view's minimum period at 1 GHz.
 
 2 Testbench runs
 ================
@@ -111,6 +133,9 @@ B7     7e66649   every bench at four     128 pass    .              .           
                  periods, new late run
 B8     7e66649   dm_cluster_1ghz         12 pass     100%, 100%     26 of 30    20 of 20
 B8     7e66649   rowan_dm_1ghz           12 pass     99.8%, 99.7%   30 of 30    18 of 20
+B9     ab0a35f   A1 and B1 benches, the  12, 12, 9   .              .           .
+                 rounding runs           and 4 pass
+R68    ab0a35f   dm_hub_round            9 pass      100%, 100%     28 of 30    19 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -230,3 +255,15 @@ and every comparison of the models with flat timing passed, with the
 largest difference 2.5 ps at 1 GHz (M6) and 2.4 ps at 900 MHz (M7). V2
 checked both grades' layouts and views against their released sums: 51 of
 51 files of release 1.0 and 71 of 71 of release 1.1 identical.
+
+C12, C13, V3, M8 and M9 ran on the spare base and metal revision 1 (record
+r62_spare_base), on the layouts of commit ab0a35f. ``make checks`` passed
+all five checks at both grades: flat setup +27.2 ps and hold +10.4 ps at
+900 MHz (C12), +22.0 ps and +11.6 ps at 1 GHz (C13), insertion 385.1 and
+374.3 ps and skew 44.9 and 19.3 ps at SS, chains of 78 to 307 flops, and
+15.91% SLVT in the 1 GHz cluster. ``make compare-masks`` (V3) found the
+layers below M1 of the A1 hub, the A1 top and the B1 top identical to their
+bases at both grades. ``make compare-models`` passed every port of the four
+products within 3 ps at 1 GHz (M9) and missed the bound at 900 MHz on
+scan_in[40] by 0.1 to 0.2 ps in all four (M8), from the top's port net.
+

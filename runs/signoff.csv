@@ -1,141 +1,227 @@
 name,figure,value
 dm_cluster,bench_levels_per_cycle,16
-dm_cluster,cell_area_um2,4096.06
+dm_cluster,cell_area_um2,4280.62
 dm_cluster,core_area_um2,7826.84
 dm_cluster,die_area_um2,8214.2
 dm_cluster,excepted_endpoints,0
 dm_cluster,exceptions,2
-dm_cluster,hold_slack_ns,0.011034
+dm_cluster,hold_slack_ns,0.01034
 dm_cluster,period_ns,1.111
-dm_cluster,power_mw,22.6419
-dm_cluster,setup_slack_ns,0.030488
+dm_cluster,power_mw,22.8324
+dm_cluster,setup_slack_ns,0.035468
 dm_cluster,synth_cells,29978
-dm_cluster,timed_endpoints,8846
-dm_cluster,wire_length_um,131699
+dm_cluster,timed_endpoints,8908
+dm_cluster,wire_length_um,135086
 dm_cluster_1ghz,bench_levels_per_cycle,16
-dm_cluster_1ghz,cell_area_um2,4290.14
+dm_cluster_1ghz,cell_area_um2,4283.49
 dm_cluster_1ghz,core_area_um2,7826.84
 dm_cluster_1ghz,die_area_um2,8214.2
 dm_cluster_1ghz,excepted_endpoints,0
 dm_cluster_1ghz,exceptions,2
-dm_cluster_1ghz,hold_slack_ns,0.012702
+dm_cluster_1ghz,hold_slack_ns,0.011189
 dm_cluster_1ghz,period_ns,1
-dm_cluster_1ghz,power_mw,25.0518
-dm_cluster_1ghz,setup_slack_ns,0.028644
+dm_cluster_1ghz,power_mw,25.1264
+dm_cluster_1ghz,setup_slack_ns,0.028937
 dm_cluster_1ghz,synth_cells,29978
-dm_cluster_1ghz,timed_endpoints,8846
-dm_cluster_1ghz,wire_length_um,135046
+dm_cluster_1ghz,timed_endpoints,8908
+dm_cluster_1ghz,wire_length_um,135864
 dm_cluster_1ghz_revb,bench_levels_per_cycle,16
-dm_cluster_1ghz_revb,cell_area_um2,4294.8
+dm_cluster_1ghz_revb,cell_area_um2,4288.15
 dm_cluster_1ghz_revb,core_area_um2,7826.84
 dm_cluster_1ghz_revb,die_area_um2,8214.2
 dm_cluster_1ghz_revb,eco_cells_changed,80
 dm_cluster_1ghz_revb,excepted_endpoints,0
 dm_cluster_1ghz_revb,exceptions,2
-dm_cluster_1ghz_revb,hold_slack_ns,0.012169
+dm_cluster_1ghz_revb,hold_slack_ns,0.011146
 dm_cluster_1ghz_revb,period_ns,1
-dm_cluster_1ghz_revb,power_mw,25.088
-dm_cluster_1ghz_revb,setup_slack_ns,0.020065
+dm_cluster_1ghz_revb,power_mw,25.1622
+dm_cluster_1ghz_revb,setup_slack_ns,0.010177
 dm_cluster_1ghz_revb,synth_cells,30343
-dm_cluster_1ghz_revb,timed_endpoints,8846
-dm_cluster_1ghz_revb,wire_length_um,135333
+dm_cluster_1ghz_revb,timed_endpoints,8908
+dm_cluster_1ghz_revb,wire_length_um,136136
 dm_cluster_revb,bench_levels_per_cycle,16
-dm_cluster_revb,cell_area_um2,4100.73
+dm_cluster_revb,cell_area_um2,4285.28
 dm_cluster_revb,core_area_um2,7826.84
 dm_cluster_revb,die_area_um2,8214.2
 dm_cluster_revb,eco_cells_changed,80
 dm_cluster_revb,excepted_endpoints,0
 dm_cluster_revb,exceptions,2
-dm_cluster_revb,hold_slack_ns,0.010738
+dm_cluster_revb,hold_slack_ns,0.010189
 dm_cluster_revb,period_ns,1.111
-dm_cluster_revb,power_mw,22.6824
-dm_cluster_revb,setup_slack_ns,0.030457
+dm_cluster_revb,power_mw,22.874
+dm_cluster_revb,setup_slack_ns,0.03544
 dm_cluster_revb,synth_cells,30343
-dm_cluster_revb,timed_endpoints,8846
-dm_cluster_revb,wire_length_um,132034
+dm_cluster_revb,timed_endpoints,8908
+dm_cluster_revb,wire_length_um,135409
 dm_hub,bench_levels_per_cycle,16
 dm_hub,bench_workload_from_ns,406.071
 dm_hub,bench_workload_to_ns,974.903
-dm_hub,cell_area_um2,3339.64
+dm_hub,cell_area_um2,3440.95
 dm_hub,core_area_um2,7881.18
 dm_hub,die_area_um2,8269.35
 dm_hub,excepted_endpoints,0
 dm_hub,exceptions,2
-dm_hub,hold_slack_ns,0.008433
+dm_hub,hold_slack_ns,0.007524
 dm_hub,period_ns,1.111
-dm_hub,power_mw,45.7101
-dm_hub,setup_slack_ns,0.125545
+dm_hub,power_mw,45.7802
+dm_hub,setup_slack_ns,0.13471
 dm_hub,synth_cells,16389
-dm_hub,timed_endpoints,21058
-dm_hub,wire_length_um,94246.9
+dm_hub,timed_endpoints,21122
+dm_hub,wire_length_um,95580
 dm_hub_1ghz,bench_levels_per_cycle,16
 dm_hub_1ghz,bench_workload_from_ns,365.5
 dm_hub_1ghz,bench_workload_to_ns,877.5
-dm_hub_1ghz,cell_area_um2,3354.42
+dm_hub_1ghz,cell_area_um2,3434.36
 dm_hub_1ghz,core_area_um2,7881.18
 dm_hub_1ghz,die_area_um2,8269.35
 dm_hub_1ghz,excepted_endpoints,0
 dm_hub_1ghz,exceptions,2
-dm_hub_1ghz,hold_slack_ns,0.010834
+dm_hub_1ghz,hold_slack_ns,0.011091
 dm_hub_1ghz,period_ns,1
-dm_hub_1ghz,power_mw,50.7832
-dm_hub_1ghz,setup_slack_ns,0.088986
+dm_hub_1ghz,power_mw,50.6514
+dm_hub_1ghz,setup_slack_ns,0.081901
 dm_hub_1ghz,synth_cells,16389
-dm_hub_1ghz,timed_endpoints,21058
-dm_hub_1ghz,wire_length_um,95507.4
+dm_hub_1ghz,timed_endpoints,21122
+dm_hub_1ghz,wire_length_um,96675.1
+dm_hub_1ghz_round,bench_levels_per_cycle,16
+dm_hub_1ghz_round,bench_workload_from_ns,365.5
+dm_hub_1ghz_round,bench_workload_to_ns,877.5
+dm_hub_1ghz_round,cell_area_um2,3434.36
+dm_hub_1ghz_round,core_area_um2,7881.18
+dm_hub_1ghz_round,die_area_um2,8269.35
+dm_hub_1ghz_round,excepted_endpoints,0
+dm_hub_1ghz_round,exceptions,2
+dm_hub_1ghz_round,hold_slack_ns,0.011197
+dm_hub_1ghz_round,period_ns,1
+dm_hub_1ghz_round,power_mw,50.6701
+dm_hub_1ghz_round,setup_slack_ns,0.007828
+dm_hub_1ghz_round,synth_cells,16355
+dm_hub_1ghz_round,timed_endpoints,21122
+dm_hub_1ghz_round,wire_length_um,99431.2
+dm_hub_round,bench_levels_per_cycle,16
+dm_hub_round,bench_workload_from_ns,406.071
+dm_hub_round,bench_workload_to_ns,974.903
+dm_hub_round,cell_area_um2,3440.95
+dm_hub_round,core_area_um2,7881.18
+dm_hub_round,die_area_um2,8269.35
+dm_hub_round,excepted_endpoints,0
+dm_hub_round,exceptions,2
+dm_hub_round,hold_slack_ns,0.007737
+dm_hub_round,period_ns,1.111
+dm_hub_round,power_mw,45.7981
+dm_hub_round,setup_slack_ns,0.051407
+dm_hub_round,synth_cells,16355
+dm_hub_round,timed_endpoints,21122
+dm_hub_round,wire_length_um,98395.1
 rowan_dm,bench_levels_per_cycle,16
-rowan_dm,cell_area_um2,1560.82
+rowan_dm,cell_area_um2,1608.38
 rowan_dm,core_area_um2,78616.9
 rowan_dm,die_area_um2,80023.2
 rowan_dm,excepted_endpoints,564
 rowan_dm,exceptions,18
-rowan_dm,hold_slack_ns,0.012288
+rowan_dm,hold_slack_ns,0.008456
 rowan_dm,max_delays_ns,1.111
 rowan_dm,period_ns,1.111
-rowan_dm,power_mw,139.258
-rowan_dm,setup_slack_ns,0.142371
+rowan_dm,power_mw,140.24
+rowan_dm,setup_slack_ns,0.133827
 rowan_dm,synth_cells,8324
-rowan_dm,timed_endpoints,7440
-rowan_dm,wire_length_um,169176
+rowan_dm,timed_endpoints,7484
+rowan_dm,wire_length_um,171454
 rowan_dm_1ghz,bench_levels_per_cycle,16
-rowan_dm_1ghz,cell_area_um2,1596.8
+rowan_dm_1ghz,cell_area_um2,1593.36
 rowan_dm_1ghz,core_area_um2,78616.9
 rowan_dm_1ghz,die_area_um2,80023.2
 rowan_dm_1ghz,excepted_endpoints,564
 rowan_dm_1ghz,exceptions,18
-rowan_dm_1ghz,hold_slack_ns,0.010009
+rowan_dm_1ghz,hold_slack_ns,0.012154
 rowan_dm_1ghz,max_delays_ns,1
 rowan_dm_1ghz,period_ns,1
-rowan_dm_1ghz,power_mw,154.315
-rowan_dm_1ghz,setup_slack_ns,0.0518
+rowan_dm_1ghz,power_mw,154.511
+rowan_dm_1ghz,setup_slack_ns,0.079908
 rowan_dm_1ghz,synth_cells,8324
-rowan_dm_1ghz,timed_endpoints,7440
-rowan_dm_1ghz,wire_length_um,172444
+rowan_dm_1ghz,timed_endpoints,7484
+rowan_dm_1ghz,wire_length_um,171613
 rowan_dm_1ghz_revb,bench_levels_per_cycle,16
-rowan_dm_1ghz_revb,cell_area_um2,1596.8
+rowan_dm_1ghz_revb,cell_area_um2,1593.36
 rowan_dm_1ghz_revb,core_area_um2,78616.9
 rowan_dm_1ghz_revb,die_area_um2,80023.2
 rowan_dm_1ghz_revb,excepted_endpoints,564
 rowan_dm_1ghz_revb,exceptions,18
-rowan_dm_1ghz_revb,hold_slack_ns,0.010009
+rowan_dm_1ghz_revb,hold_slack_ns,0.012154
 rowan_dm_1ghz_revb,max_delays_ns,1
 rowan_dm_1ghz_revb,period_ns,1
-rowan_dm_1ghz_revb,power_mw,154.46
-rowan_dm_1ghz_revb,setup_slack_ns,0.0518
+rowan_dm_1ghz_revb,power_mw,154.654
+rowan_dm_1ghz_revb,setup_slack_ns,0.079908
 rowan_dm_1ghz_revb,synth_cells,8324
-rowan_dm_1ghz_revb,timed_endpoints,7440
-rowan_dm_1ghz_revb,wire_length_um,172444
+rowan_dm_1ghz_revb,timed_endpoints,7484
+rowan_dm_1ghz_revb,wire_length_um,171613
+rowan_dm_1ghz_revb_round,bench_levels_per_cycle,16
+rowan_dm_1ghz_revb_round,cell_area_um2,1593.36
+rowan_dm_1ghz_revb_round,core_area_um2,78616.9
+rowan_dm_1ghz_revb_round,die_area_um2,80023.2
+rowan_dm_1ghz_revb_round,excepted_endpoints,564
+rowan_dm_1ghz_revb_round,exceptions,18
+rowan_dm_1ghz_revb_round,hold_slack_ns,0.012154
+rowan_dm_1ghz_revb_round,max_delays_ns,1
+rowan_dm_1ghz_revb_round,period_ns,1
+rowan_dm_1ghz_revb_round,power_mw,154.67
+rowan_dm_1ghz_revb_round,setup_slack_ns,0.079901
+rowan_dm_1ghz_revb_round,synth_cells,8343
+rowan_dm_1ghz_revb_round,timed_endpoints,7484
+rowan_dm_1ghz_revb_round,wire_length_um,171636
+rowan_dm_1ghz_round,bench_levels_per_cycle,16
+rowan_dm_1ghz_round,cell_area_um2,1593.36
+rowan_dm_1ghz_round,core_area_um2,78616.9
+rowan_dm_1ghz_round,die_area_um2,80023.2
+rowan_dm_1ghz_round,excepted_endpoints,564
+rowan_dm_1ghz_round,exceptions,18
+rowan_dm_1ghz_round,hold_slack_ns,0.012154
+rowan_dm_1ghz_round,max_delays_ns,1
+rowan_dm_1ghz_round,period_ns,1
+rowan_dm_1ghz_round,power_mw,154.527
+rowan_dm_1ghz_round,setup_slack_ns,0.079901
+rowan_dm_1ghz_round,synth_cells,8343
+rowan_dm_1ghz_round,timed_endpoints,7484
+rowan_dm_1ghz_round,wire_length_um,171636
 rowan_dm_revb,bench_levels_per_cycle,16
-rowan_dm_revb,cell_area_um2,1560.82
+rowan_dm_revb,cell_area_um2,1608.38
 rowan_dm_revb,core_area_um2,78616.9
 rowan_dm_revb,die_area_um2,80023.2
 rowan_dm_revb,excepted_endpoints,564
 rowan_dm_revb,exceptions,18
-rowan_dm_revb,hold_slack_ns,0.012288
+rowan_dm_revb,hold_slack_ns,0.008456
 rowan_dm_revb,max_delays_ns,1.111
 rowan_dm_revb,period_ns,1.111
-rowan_dm_revb,power_mw,139.42
-rowan_dm_revb,setup_slack_ns,0.142371
+rowan_dm_revb,power_mw,140.406
+rowan_dm_revb,setup_slack_ns,0.133825
 rowan_dm_revb,synth_cells,8324
-rowan_dm_revb,timed_endpoints,7440
-rowan_dm_revb,wire_length_um,169176
+rowan_dm_revb,timed_endpoints,7484
+rowan_dm_revb,wire_length_um,171454
+rowan_dm_revb_round,bench_levels_per_cycle,16
+rowan_dm_revb_round,cell_area_um2,1608.38
+rowan_dm_revb_round,core_area_um2,78616.9
+rowan_dm_revb_round,die_area_um2,80023.2
+rowan_dm_revb_round,excepted_endpoints,564
+rowan_dm_revb_round,exceptions,18
+rowan_dm_revb_round,hold_slack_ns,0.008457
+rowan_dm_revb_round,max_delays_ns,1.111
+rowan_dm_revb_round,period_ns,1.111
+rowan_dm_revb_round,power_mw,140.42
+rowan_dm_revb_round,setup_slack_ns,0.13382
+rowan_dm_revb_round,synth_cells,8343
+rowan_dm_revb_round,timed_endpoints,7484
+rowan_dm_revb_round,wire_length_um,171476
+rowan_dm_round,bench_levels_per_cycle,16
+rowan_dm_round,cell_area_um2,1608.38
+rowan_dm_round,core_area_um2,78616.9
+rowan_dm_round,die_area_um2,80023.2
+rowan_dm_round,excepted_endpoints,564
+rowan_dm_round,exceptions,18
+rowan_dm_round,hold_slack_ns,0.008457
+rowan_dm_round,max_delays_ns,1.111
+rowan_dm_round,period_ns,1.111
+rowan_dm_round,power_mw,140.255
+rowan_dm_round,setup_slack_ns,0.133822
+rowan_dm_round,synth_cells,8343
+rowan_dm_round,timed_endpoints,7484
+rowan_dm_round,wire_length_um,171476
