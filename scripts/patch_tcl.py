@@ -27,8 +27,9 @@ def main():
                      f"{{{inputs}}} {out_pin} {braced(out_net)}]")
     for move in patch["moves"]:
         instance = move["instance"].lstrip("\\")
+        tie = " nearest_tie" if move.get("nearest_tie") else ""
         lines.append(f"lappend eco_patch_moves [list {braced(instance)} {move['pin']} "
-                     f"{braced(move['from'])} {braced(move['to'])}]")
+                     f"{braced(move['from'])} {braced(move['to'])}{tie}]")
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 
 

@@ -516,6 +516,36 @@ def design_top(found):
     return builder.gates, moves, [], sources
 
 
+# Base cells that the patch leaves with no load, and those behind them, are
+# dead. Their inputs on the table's nets load m for nothing, so each moves to
+# a spare tie cell (the ECO takes the one nearest the pin).
+def tie_dead_loads(circuit, patch):
+    patched = apply_patch(circuit, patch)
+    ties = sorted(net for net, where in circuit.driver.items()
+                  if where[0] == "gate" and circuit.gates[where[1]].cell_type.startswith("TIELO")
+                  and net.startswith("spare_"))
+    if not ties:
+        raise eco.EcoError("no spare tie cell in the netlist")
+    dead = set()
+    while True:
+        found = False
+        for name, gate in patched.gates.items():
+            if name in dead or name not in circuit.gates or name in circuit.cuts or not gate.outputs:
+                continue
+            if all(net not in patched.outputs and not [user for user in patched.loads.get(net, []) if user[0] not in dead]
+                   for net in gate.outputs.values()):
+                dead.add(name)
+                found = True
+        if not found:
+            break
+    for net in sorted(TABLE_NETS):
+        for name, pin in patched.loads.get(net, []):
+            if name in dead:
+                patch["moves"].append({"instance": name, "cell_type": circuit.gates[name].cell_type, "pin": pin,
+                                       "from": net, "to": ties[0], "for": "dead load", "nearest_tie": True})
+    return dead
+
+
 def used_sources(gates, sources):
     inputs = {net for gate in gates for net in gate["inputs"].values()}
     return {net: sources[net] for net in sorted(inputs) if net in sources}
@@ -723,6 +753,11 @@ def movable_pins(found):
 def prove(circuit, found, patch, seed, rounds):
     allowed = movable_pins(found)
     for move in patch["moves"]:
+        if move.get("nearest_tie"):
+            where = circuit.driver.get(move["to"])
+            if not where or where[0] != "gate" or not circuit.gates[where[1]].cell_type.startswith("TIELO"):
+                raise eco.EcoError(f"move: {move['to']} of {move['instance']} is no tie net")
+            continue
         if (move["instance"], move["pin"]) not in allowed:
             raise eco.EcoError(f"move: pin {move['pin']} of {move['instance']} is no next-value or D pin")
     patched = apply_patch(circuit, patch)
@@ -771,7 +806,8 @@ def largest_fanout(patch):
 
 
 def depth_report(patch):
-    gates, moves, sources = patch["gates"], patch["moves"], patch.get("sources", {})
+    gates, sources = patch["gates"], patch.get("sources", {})
+    moves = [move for move in patch["moves"] if not move.get("nearest_tie")]
 
     def nets(prefixes):
         return [net for net, source in sources.items()
@@ -945,6 +981,8 @@ def main():
                      "generator": "scripts/rounding_patch.py from the nets of scripts/eco_nets.py",
                      "gates": gates, "moves": moves, "untouched": untouched,
                      "sources": used_sources(gates, sources)}
+            if found["level"] == "hub":
+                tie_dead_loads(circuit, patch)
         if arguments.fault:
             inject_fault(patch, found, read_fault(arguments.fault))
         proof, patched = prove(circuit, found, patch, arguments.seed, arguments.rounds)

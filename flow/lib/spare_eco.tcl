@@ -135,17 +135,42 @@ proc apply_gate_list {} {
   }
 
   foreach move $eco_patch_moves {
-    lassign $move inst_name pin from to
+    lassign $move inst_name pin from to kind
     set iterm [eco_pin [eco_inst $inst_name] $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getName] ne $from} {
       error "eco: $inst_name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $from"
+    }
+    if {$kind eq "nearest_tie"} {
+      set to [nearest_tie [eco_place_of $iterm]]
     }
     eco_touch $net
     $iterm disconnect
     $iterm connect [eco_net $to]
     eco_touch [eco_net $to]
   }
+}
+
+# The net of the spare tie cell nearest a point
+proc nearest_tie {point} {
+  lassign $point x y
+  set best ""
+  set best_distance ""
+  foreach inst [[eco_block] getInsts] {
+    if {![string match spare_*_tie [$inst getName]]} {
+      continue
+    }
+    lassign [inst_centre $inst] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no spare tie cell"
+  }
+  return [[[$best findITerm L] getNet] getName]
 }
 
 proc write_spare_use {file} {
