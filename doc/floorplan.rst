@@ -10,7 +10,7 @@ south edge. Every size below is derived in the floorplan scripts of the flow
 commit 4d5b124, so the netlist and the outlines no longer change, and the
 sign-off limits hold each level's die area as a goal. The netlist figures
 come from the synthesis of the frozen RTL in runs R24 to R26, and the layout
-figures from the spare base at 900 MHz (runs R62 to R79, own checks C12),
+figures from the spare base at 900 MHz (runs R62 to R83, own checks C12),
 unless a section names another run or grade.
 
 1 Partition outlines
@@ -599,7 +599,7 @@ hub syn_*                495 ps       495 ps       bank's 445 ps and 50 ps of wi
 The following table gives the grade's routed levels of the spare base, from
 the flow's final reports (6_final.summary.rpt). Timing is on extracted wires,
 setup at SS and hold at SS and FF. The sign-off figures are in the spare
-base's runs (R62 to R79).
+base's runs (R62 to R83).
 
 ===========================  ===========  ===========  ===========
 Quantity                     dm_cluster   dm_hub       rowan_dm

@@ -463,8 +463,6 @@ gives the product's ID and, for A1 and B1, the spares that the ECO took.
 The rounding and the spare cells are described in Rowan-DM specification,
 section 9.
 
-At 1 GHz the hub of metal revision 1 is not yet closed in the views: its
-timing view, written from the layout flow's own extraction, gives a minimum
-period of 1,008.1 ps, so the 1 GHz tops of A1 and B1 fail sign-off on it,
-although the hub's own sign-off passed at +7.8 ps (record "E2 and R62 to
-R79"). The 900 MHz products and the 1 GHz A and B are not affected.
+At 1 GHz the hub of metal revision 1 meets 1,000 ps in its timing view,
+which gives a minimum period of 994.8 ps, since the ECO ties the base's dead
+loads of the level table's nets (record "E2 and R62 to R83", section 3).

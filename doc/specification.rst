@@ -618,7 +618,10 @@ flop and its lane inputs exist in the netlists of both grades, and no spare
 flop is needed. The patch builds the flop's load-and-hold select. Where the
 patch loads the gain and load nets heavily, it takes them through two spare
 inverters, and it takes adder outputs through a spare buffer. Every patch
-net drives at most four loads, and a gate with more is copied.
+net drives at most four loads, and a gate with more is copied. Once the
+patch stands, the base's own borrow chains and old selects of the table feed
+nothing, so each of their input pins on m moves to the nearest spare tie
+cell, and m drives only the patch.
 
 In the top, read_data[0] of the configuration's read multiplexer is ORed with
 hit_id, the address-0 decode that already feeds the eight ID bits that

@@ -103,13 +103,18 @@ R76    rowan_dm    sign-off, B      ab0a35f   +133.8    0        +8.5      .    
 R77    rowan_dm    1 GHz, B         ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
 R78    rowan_dm    sign-off, B1     ab0a35f   +133.8    0        +8.5      .         0       78,617     r62_spare_base
 R79    rowan_dm    1 GHz, B1        ab0a35f   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R80    dm_hub      1 GHz, A1        9ad1129   +17.6     0        +11.1     .         0       7,881      r62_spare_base
+R81    rowan_dm    1 GHz, A1        9ad1129   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R82    rowan_dm    1 GHz, B1        9ad1129   +79.9     0        +12.2     .         0       78,617     r62_spare_base
+R83    dm_hub      sign-off, A1     9ad1129   +69.5     0        +7.7      .         0       7,881      r62_spare_base
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
 router's checker (flow). A dot marks a figure that the run does not give.
 E2 gives the 1 GHz trial that froze the spare base (T10, the flow's SS and
 FF timing). R62 failed only its record, R70 only the levels check, and R75
-and R79 the hub view's minimum period at 1 GHz.
+and R79 the hub view's minimum period at 1 GHz, which the metal ECO of
+commit 9ad1129 (T15) closed in R80 to R82.
 
 2 Testbench runs
 ================
@@ -263,7 +268,8 @@ all five checks at both grades: flat setup +27.2 ps and hold +10.4 ps at
 374.3 ps and skew 44.9 and 19.3 ps at SS, chains of 78 to 307 flops, and
 15.91% SLVT in the 1 GHz cluster. ``make compare-masks`` (V3) found the
 layers below M1 of the A1 hub, the A1 top and the B1 top identical to their
-bases at both grades. ``make compare-models`` passed every port of the four
+bases at both grades, and again on the ECO of commit 9ad1129 (V4).
+``make compare-models`` passed every port of the four
 products within 3 ps at 1 GHz (M9) and missed the bound at 900 MHz on
 scan_in[40] by 0.1 to 0.2 ps in all four (M8), from the top's port net.
 

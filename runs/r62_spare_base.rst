@@ -1,5 +1,5 @@
 ======================================================
-E2 and R62 to R79 Spare base and metal revision 1
+E2 and R62 to R83 Spare base and metal revision 1
 ======================================================
 
 Release 1.2 adds spare cells to the base of every level and makes the first
@@ -8,10 +8,11 @@ and the ID reads 0x524D0101. This record gives the spare base, the rounding
 patch and its bench (B9), ten trials of the ECO on the candidate spare base
 (E2), the sign-off of the spare base in both grades and revisions (R62 to
 R67, R70 to R73, R76, R77), the sign-off of metal revision 1 (R68, R69, R74,
-R75, R78, R79), the own checks (C12, C13), the mask comparison (V3) and the
+R75, R78 to R83), the own checks (C12, C13), the mask comparison (V3) and the
 model comparison (M8, M9). The layouts, configurations and scripts of these
 runs are those of commit ab0a35f, apart from the floorplan check's chain
-walk, corrected in e6632b9. Release 1.2 itself was not run.
+walk, corrected in e6632b9, and R80 to R83, which ran on the metal ECO of
+commit 9ad1129 (section 3). Release 1.2 itself was not run.
 
 1 Spare base
 ============
@@ -106,6 +107,10 @@ T8     adder outputs behind a buffer                    205    +39.6     -19.7  
 T9     high bits designed first                         199    +25.3     -29.9     NOR2 and NAND2 at fanout 4
 T10    balanced trees for amplitudes 2 and 3            225    +37.6     -8.1      m of amplitude 3 at 7 loads
 T11    fanout 3 at most                                 267    +55.4     -14.3     more loads on m
+T12    spares chosen again, every neighbour known       225    .         -9.2      longer wires at m
+T13    fanout 3 on gates fed by patch gates             246    +39.0     -2.8      m of amplitude 3 at 7 loads
+T14    T13, table nets of drive 1 behind a BUFx4        259    +54.0     -15.1     buffer on the path
+T15    T10, dead base loads of m to a spare tie         225    +56.4     +5.2      positive entry of amplitude 2
 =====  ===============================================  =====  ========  ========  =========================================
 
 Two causes ran through the trials. The weakest spares were too slow on the
@@ -130,29 +135,38 @@ known (T12) gave -11.2 ps with two passes and -9.2 ps with one. Allowing
 only three loads on gates fed by other patch gates (T13, 246 gates, the
 most that the field's 72 NOR2x1 allow) gave +39.0 ps at 900 MHz and -2.8 ps
 at 1 GHz. T13 with a buffer behind every table net driven at drive 1 (T14,
-259 gates) gave +54.0 ps and -15.1 ps. None closed the 1 GHz view, so the
-layouts stay those of T10, and the 1 GHz metal revision stays open.
+259 gates) gave +54.0 ps and -15.1 ps. None closed the 1 GHz view.
+
+The cause then found was the base's own logic past m. Once the patch
+stands, the base's borrow chains and old selects of the table feed nothing,
+but their inputs still loaded m: the worst path's m net drove seven loads
+at a slew of 153 ps. T15 moves each input pin of those dead cells on the
+table's nets to the nearest spare tie cell (50 pins at 1 GHz, 53 at
+900 MHz), so m drives only the patch. It takes no spare and changes no
+cell, and the proof covers it. The hub came to +56.4 ps at 900 MHz and
++5.2 ps at 1 GHz in the flow's timing, and its 1 GHz view's minimum period
+to 994.8 ps. T15 is the metal ECO of commit 9ad1129, and R80 to R83 signed
+it off (section 5).
 
 The level table's worst path before and after the ECO, read by
 ``make level-paths`` (the flow's extraction), is given in the following
-table by entry.
+table by entry, for T10 and for T15.
 
-=====  ============  ============  ============  ============
-Entry  900 base SS   900 ECO SS    1 GHz base    1 GHz ECO
-=====  ============  ============  ============  ============
-0      +597.1        +393.9        +533.3        +349.5
-1      +354.0        +110.1        +267.1        +47.9
-2      +323.3        +80.1         +254.0        -2.9
-3      +302.8        +62.5         +265.4        +45.4
-4      +491.7        +399.5        +442.4        +317.0
-5      +259.9        +110.7        +174.9        +38.4
-6      +151.9        +37.6         +95.5         -1.5
-7      +175.1        +40.4         +114.1        -8.1
-=====  ============  ============  ============  ============
+=====  ========  ========  ========  ========  ========  ========
+Entry  900 base  900 T10   900 T15   1 GHz     1 GHz     1 GHz
+                                     base      T10       T15
+=====  ========  ========  ========  ========  ========  ========
+0      +597.1    +393.9    +410.9    +533.3    +349.5    +357.8
+1      +354.0    +110.1    +149.4    +267.1    +47.9     +53.3
+2      +323.3    +80.1     +91.7     +254.0    -2.9      +5.2
+3      +302.8    +62.5     +77.2     +265.4    +45.4     +56.4
+4      +491.7    +399.5    +415.0    +442.4    +317.0    +321.5
+5      +259.9    +110.7    +137.2    +174.9    +38.4     +49.9
+6      +151.9    +37.6     +56.4     +95.5     -1.5      +9.4
+7      +175.1    +40.4     +56.9     +114.1    -8.1      +12.5
+=====  ========  ========  ========  ========  ========  ========
 
-Hold at FF after the ECO is +29.3 ps at 900 MHz and +27.8 ps at 1 GHz. The
-flow's extraction reads the 1 GHz ECO lower than sign-off's, whose slack
-check passed at +7.8 ps (R69).
+Hold at FF after the T15 ECO is +29.3 ps at 900 MHz and +27.9 ps at 1 GHz.
 
 The ECO took 225 spares of the hub, all from the mapper field, and 2 of the
 top, at both grades. The following table gives them by master.
@@ -239,16 +253,20 @@ Each configuration includes its level's locked limits for its grade and
 freezes base_layers, pins, outline and clock tree against the spare base,
 with no exception.
 
-==========================  =====  ============  ===================  ========  ======  ========  =======
-Configuration               Run    Verdict       Setup ps (base)      Hold ps   IR      Changed   Rerouted
-==========================  =====  ============  ===================  ========  ======  ========  =======
-dm_hub_round                R68    PASS          +51.4 (+134.7)       +7.7      0.58%   0         352
-rowan_dm_round              R74    PASS          +133.8 (+133.8)      +8.5      1.88%   0         5
-rowan_dm_revb_round         R78    PASS          +133.8 (+133.8)      +8.5      1.88%   0         5
-dm_hub_1ghz_round           R69    PASS          +7.8 (+81.9)         +11.2     0.65%   0         345
-rowan_dm_1ghz_round         R75    FAIL, slack   +79.9 (+79.9)        +12.2     1.36%   0         5
-rowan_dm_1ghz_revb_round    R79    FAIL, slack   +79.9 (+79.9)        +12.2     1.36%   0         5
-==========================  =====  ============  ===================  ========  ======  ========  =======
+========================  ===  ===  ===========  ===============  =======  =====  =======  ========
+Configuration             ECO  Run  Verdict      Setup ps (base)  Hold ps  IR     Changed  Rerouted
+========================  ===  ===  ===========  ===============  =======  =====  =======  ========
+dm_hub_round              T10  R68  PASS         +51.4 (+134.7)   +7.7     0.58%  0        352
+rowan_dm_round            T10  R74  PASS         +133.8 (+133.8)  +8.5     1.88%  0        5
+rowan_dm_revb_round       T10  R78  PASS         +133.8 (+133.8)  +8.5     1.88%  0        5
+dm_hub_1ghz_round         T10  R69  PASS         +7.8 (+81.9)     +11.2    0.65%  0        345
+rowan_dm_1ghz_round       T10  R75  FAIL, slack  +79.9 (+79.9)    +12.2    1.36%  0        5
+rowan_dm_1ghz_revb_round  T10  R79  FAIL, slack  +79.9 (+79.9)    +12.2    1.36%  0        5
+dm_hub_1ghz_round         T15  R80  PASS         +17.6 (+81.9)    +11.1    0.65%  0        346
+rowan_dm_1ghz_round       T15  R81  PASS         +79.9 (+79.9)    +12.2    1.36%  0        5
+rowan_dm_1ghz_revb_round  T15  R82  PASS         +79.9 (+79.9)    +12.2    1.36%  0        5
+dm_hub_round              T15  R83  PASS         +69.5 (+134.7)   +7.7     0.58%  0        350
+========================  ===  ===  ===========  ===============  =======  =====  =======  ========
 
 Changed counts the cells that the frozen check found added, removed,
 resized or moved, and Rerouted the nets whose routes it found changed. The
@@ -260,6 +278,14 @@ of the slack check:
 The hub's timing view, written by the layout flow from its own extraction,
 gives a minimum period of 1,008.1 ps, where the hub's sign-off (R69), on
 its own extraction, gave +7.8 ps. Every other check of both runs passed.
+With T15 (section 3) the view's minimum period is 994.8 ps, and the 1 GHz
+hub, A1 top and B1 top were signed off again (R80 to R82), with the 900 MHz
+hub (R83). The 900 MHz tops of A1 and B1 were not run again on T15. Their
+runs on T10 (R74, R78) passed, T15 changes only the hub's metal and its
+views, whose minimum period falls, and the release will sign them off on
+T15. The mask comparison was made again on the T15 layouts of both grades
+(V4) and found no XOR shape, and the model comparison of A1 and B1 again
+passed at 1 GHz and missed only scan_in[40] at 900 MHz.
 
 The frozen check gave 0 cells added, removed, resized or moved at both
 grades, with 352 nets rerouted in the 900 MHz hub and 345 in the 1 GHz hub.
@@ -324,7 +350,8 @@ listed as missed.
 
 - Release 1.2 was not run: ``make release`` from an empty build with all
   sixteen configurations at the release bars, and runs/release_1_2.sha256,
-  are still to come.
+  are still to come. The 900 MHz tops of A1 and B1 were signed off on the
+  T10 hub (R74, R78), not yet on T15.
 - The model comparison misses 3 ps at 900 MHz on scan_in[40] (section 6).
 - The bench's rounding runs are an extra bench of the top and hub round
   configurations, because the bank bench holds twelve runs, the most a

@@ -91,13 +91,13 @@ dm_hub_1ghz_round,core_area_um2,7881.18
 dm_hub_1ghz_round,die_area_um2,8269.35
 dm_hub_1ghz_round,excepted_endpoints,0
 dm_hub_1ghz_round,exceptions,2
-dm_hub_1ghz_round,hold_slack_ns,0.011197
+dm_hub_1ghz_round,hold_slack_ns,0.011076
 dm_hub_1ghz_round,period_ns,1
-dm_hub_1ghz_round,power_mw,50.6701
-dm_hub_1ghz_round,setup_slack_ns,0.007828
+dm_hub_1ghz_round,power_mw,50.6703
+dm_hub_1ghz_round,setup_slack_ns,0.017625
 dm_hub_1ghz_round,synth_cells,16355
 dm_hub_1ghz_round,timed_endpoints,21122
-dm_hub_1ghz_round,wire_length_um,99431.2
+dm_hub_1ghz_round,wire_length_um,99452.3
 dm_hub_round,bench_levels_per_cycle,16
 dm_hub_round,bench_workload_from_ns,406.071
 dm_hub_round,bench_workload_to_ns,974.903
@@ -106,13 +106,13 @@ dm_hub_round,core_area_um2,7881.18
 dm_hub_round,die_area_um2,8269.35
 dm_hub_round,excepted_endpoints,0
 dm_hub_round,exceptions,2
-dm_hub_round,hold_slack_ns,0.007737
+dm_hub_round,hold_slack_ns,0.007679
 dm_hub_round,period_ns,1.111
-dm_hub_round,power_mw,45.7981
-dm_hub_round,setup_slack_ns,0.051407
+dm_hub_round,power_mw,45.7978
+dm_hub_round,setup_slack_ns,0.069546
 dm_hub_round,synth_cells,16355
 dm_hub_round,timed_endpoints,21122
-dm_hub_round,wire_length_um,98395.1
+dm_hub_round,wire_length_um,98396.6
 rowan_dm,bench_levels_per_cycle,16
 rowan_dm,cell_area_um2,1608.38
 rowan_dm,core_area_um2,78616.9
