@@ -287,6 +287,13 @@ T15. The mask comparison was made again on the T15 layouts of both grades
 (V4) and found no XOR shape, and the model comparison of A1 and B1 again
 passed at 1 GHz and missed only scan_in[40] at 900 MHz.
 
+The routed hub of A1 at 900 MHz (R68, T10) is shown below. Its spares stand
+in the fields of section 1, and only metal and via routing differ from the
+spare base.
+
+.. image:: images/dm_hub_r68.png
+   :alt: Routed hub of metal revision 1 at 900 MHz
+
 The frozen check gave 0 cells added, removed, resized or moved at both
 grades, with 352 nets rerouted in the 900 MHz hub and 345 in the 1 GHz hub.
 Equivalence with the synthesis of the patched RTL and the rtl check passed.
