@@ -148,22 +148,42 @@ grade-configs:
 	    $(SIGNOFF) run signoff/$$config.toml --only lock,design --out build/signoff/configs/$$config -j $(THREADS) || exit 1; \
 	done
 
-CI_STEPS := tools-check bench bench-revb bench-round bench-periods synth early-hub early-top place-dm_cluster \
+CI_STEPS := tools-check bench-revb bench-round bench-periods synth early-hub early-top place-dm_cluster \
             early-placed-cluster equivalence-cluster check-floorplan-dm_cluster grade-configs
 
-# Every step runs, one at a time, and the last line counts them. A step that
-# can't run fails like one that finds a fault.
+# The bank's bench with its coverage and mutants takes half of CI alone, so
+# it runs beside the other steps, on cores of its own, once the tools are
+# checked. Its log follows theirs. Every step runs, and the last line
+# counts them; a step that can't run, or leaves no status, fails.
+CI_BESIDE := bench
+CI_DIR    := $(BUILD)/ci
+
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@passed=0; failed=0; failures=; beside=; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
+	        passed=$$((passed + 1)); result=pass; \
 	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; result=fail; \
+	    fi; \
+	    echo "---- $$step: $$result, $$(( $$(date +%s) - start )) s"; \
+	    if [ -z "$$beside" ]; then \
+	        ( start=$$(date +%s); $(MAKE) --no-print-directory $(CI_BESIDE) > $(CI_DIR)/$(CI_BESIDE).log 2>&1; \
+	          echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(CI_BESIDE).status ) & \
+	        beside=$$!; \
 	    fi; \
 	done; \
+	wait $$beside; \
+	echo "==== $(CI_BESIDE), beside the steps above"; \
+	cat $(CI_DIR)/$(CI_BESIDE).log; \
+	read status seconds < $(CI_DIR)/$(CI_BESIDE).status || status=missing; \
+	if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=pass; \
+	else failed=$$((failed + 1)); failures="$$failures $(CI_BESIDE)"; result=fail; fi; \
+	echo "---- $(CI_BESIDE): $$result, $${seconds:-?} s"; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -201,14 +221,17 @@ signoff:
 # One whole run of one configuration. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures, and RELEASE=1 runs
 # every level at the release bars, where nothing may stay pending and extra
-# benches do not count.
+# benches do not count. SIGNOFF_THREADS gives a whole run more cores than
+# the layout's stages take: its figures do not depend on the count, and its
+# DRC windows and mutants run side by side.
 SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS ?= $(THREADS)
 RELEASE         ?=
 SIGNOFF_RUN     := $(SIGNOFF_FLAGS) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),dm_cluster dm_hub rowan_dm) \
                    $(addsuffix $(GRADE_SUFFIX)_revb,dm_cluster rowan_dm) \
                    dm_hub$(GRADE_SUFFIX)_round rowan_dm$(GRADE_SUFFIX)_round rowan_dm$(GRADE_SUFFIX)_revb_round
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(THREADS) $(SIGNOFF_RUN)))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-$(config): ; $(SIGNOFF) run signoff/$(config).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN)))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
