@@ -114,19 +114,19 @@ dm_hub_round,synth_cells,16355
 dm_hub_round,timed_endpoints,21122
 dm_hub_round,wire_length_um,98396.6
 rowan_dm,bench_levels_per_cycle,16
-rowan_dm,cell_area_um2,1608.38
+rowan_dm,cell_area_um2,1598.1
 rowan_dm,core_area_um2,78616.9
 rowan_dm,die_area_um2,80023.2
 rowan_dm,excepted_endpoints,564
 rowan_dm,exceptions,18
-rowan_dm,hold_slack_ns,0.008456
+rowan_dm,hold_slack_ns,0.014037
 rowan_dm,max_delays_ns,1.111
 rowan_dm,period_ns,1.111
-rowan_dm,power_mw,140.24
-rowan_dm,setup_slack_ns,0.133827
+rowan_dm,power_mw,140.223
+rowan_dm,setup_slack_ns,0.111289
 rowan_dm,synth_cells,8324
 rowan_dm,timed_endpoints,7484
-rowan_dm,wire_length_um,171454
+rowan_dm,wire_length_um,170918
 rowan_dm_1ghz,bench_levels_per_cycle,16
 rowan_dm_1ghz,cell_area_um2,1593.36
 rowan_dm_1ghz,core_area_um2,78616.9
