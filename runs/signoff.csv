@@ -184,19 +184,19 @@ rowan_dm_1ghz_round,synth_cells,8343
 rowan_dm_1ghz_round,timed_endpoints,7484
 rowan_dm_1ghz_round,wire_length_um,171636
 rowan_dm_revb,bench_levels_per_cycle,16
-rowan_dm_revb,cell_area_um2,1608.38
+rowan_dm_revb,cell_area_um2,1598.1
 rowan_dm_revb,core_area_um2,78616.9
 rowan_dm_revb,die_area_um2,80023.2
 rowan_dm_revb,excepted_endpoints,564
 rowan_dm_revb,exceptions,18
-rowan_dm_revb,hold_slack_ns,0.008456
+rowan_dm_revb,hold_slack_ns,0.014037
 rowan_dm_revb,max_delays_ns,1.111
 rowan_dm_revb,period_ns,1.111
-rowan_dm_revb,power_mw,140.406
-rowan_dm_revb,setup_slack_ns,0.133825
+rowan_dm_revb,power_mw,140.388
+rowan_dm_revb,setup_slack_ns,0.111292
 rowan_dm_revb,synth_cells,8324
 rowan_dm_revb,timed_endpoints,7484
-rowan_dm_revb,wire_length_um,171454
+rowan_dm_revb,wire_length_um,170918
 rowan_dm_revb_round,bench_levels_per_cycle,16
 rowan_dm_revb_round,cell_area_um2,1608.38
 rowan_dm_revb_round,core_area_um2,78616.9
