@@ -212,16 +212,16 @@ rowan_dm_revb_round,synth_cells,8343
 rowan_dm_revb_round,timed_endpoints,7484
 rowan_dm_revb_round,wire_length_um,171476
 rowan_dm_round,bench_levels_per_cycle,16
-rowan_dm_round,cell_area_um2,1608.38
+rowan_dm_round,cell_area_um2,1598.1
 rowan_dm_round,core_area_um2,78616.9
 rowan_dm_round,die_area_um2,80023.2
 rowan_dm_round,excepted_endpoints,564
 rowan_dm_round,exceptions,18
-rowan_dm_round,hold_slack_ns,0.008457
+rowan_dm_round,hold_slack_ns,0.014036
 rowan_dm_round,max_delays_ns,1.111
 rowan_dm_round,period_ns,1.111
-rowan_dm_round,power_mw,140.255
-rowan_dm_round,setup_slack_ns,0.133822
+rowan_dm_round,power_mw,140.236
+rowan_dm_round,setup_slack_ns,0.111301
 rowan_dm_round,synth_cells,8343
 rowan_dm_round,timed_endpoints,7484
-rowan_dm_round,wire_length_um,171476
+rowan_dm_round,wire_length_um,170940
