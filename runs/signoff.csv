@@ -198,19 +198,19 @@ rowan_dm_revb,synth_cells,8324
 rowan_dm_revb,timed_endpoints,7484
 rowan_dm_revb,wire_length_um,170918
 rowan_dm_revb_round,bench_levels_per_cycle,16
-rowan_dm_revb_round,cell_area_um2,1608.38
+rowan_dm_revb_round,cell_area_um2,1598.1
 rowan_dm_revb_round,core_area_um2,78616.9
 rowan_dm_revb_round,die_area_um2,80023.2
 rowan_dm_revb_round,excepted_endpoints,564
 rowan_dm_revb_round,exceptions,18
-rowan_dm_revb_round,hold_slack_ns,0.008457
+rowan_dm_revb_round,hold_slack_ns,0.014036
 rowan_dm_revb_round,max_delays_ns,1.111
 rowan_dm_revb_round,period_ns,1.111
-rowan_dm_revb_round,power_mw,140.42
-rowan_dm_revb_round,setup_slack_ns,0.13382
+rowan_dm_revb_round,power_mw,140.401
+rowan_dm_revb_round,setup_slack_ns,0.111304
 rowan_dm_revb_round,synth_cells,8343
 rowan_dm_revb_round,timed_endpoints,7484
-rowan_dm_revb_round,wire_length_um,171476
+rowan_dm_revb_round,wire_length_um,170940
 rowan_dm_round,bench_levels_per_cycle,16
 rowan_dm_round,cell_area_um2,1598.1
 rowan_dm_round,core_area_um2,78616.9
