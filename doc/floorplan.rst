@@ -209,7 +209,10 @@ scan_in[40] 3.2 ps slower than flat timing did (M8). The top's clock stage
 therefore moves every first buffer that stands more than 10 um from its input
 pin onto the pin, and keeps each net from an input pin to its buffer from
 repair, which would otherwise remove the moved buffer and buffer the long net
-again. Every input's first buffer then stands within 3 um of its pin.
+again. Every input's first buffer then stands within 3 um of its pin, and
+every port of the 900 MHz models lies within 3 ps of flat timing, scan_in
+within 2.4 ps (M11). The top's setup slack at SS fell from +133.8 ps to
++111.3 ps with the move (R98).
 
 The scan enable is held constant in both modes, and repair skips the slew of
 constant nets. Later repairs also shrank its tree's cells to size 1, which

@@ -144,15 +144,15 @@ The spine must balance the block's clk pin against the FEC encoder and the
 synthesis bank with the insertion delay from the pin to the registers. The
 table gives it over all 14,871 clk registers, 178 spare flops among them, and
 the 84 reg_clk registers of the bank, from the flat clock tree check of the
-spare base (C12) on extracted parasitics. Revision B adds no register and
+layouts of release 1.2 (C16) on extracted parasitics. Revision B adds no register and
 leaves the tree as it is.
 
 ======  ===========================  ==========  ==========================
 Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
 ======  ===========================  ==========  ==========================
-SS      340.2 to 385.1 ps            44.9 ps     102.4 ps
-TT      263.5 to 291.3 ps            27.8 ps     75.8 ps
-FF      220.3 to 243.4 ps            23.1 ps     60.5 ps
+SS      339.9 to 384.2 ps            44.4 ps     100.3 ps
+TT      263.3 to 291.5 ps            28.2 ps     74.3 ps
+FF      220.1 to 243.3 ps            23.1 ps     59.5 ps
 ======  ===========================  ==========  ==========================
 
 rst_n and reg_rst_n are asynchronous. Each needs only a clean edge at the pin.
@@ -160,46 +160,46 @@ clk and reg_clk are unrelated, and the block holds every crossing between them
 internally.
 
 The models under their constraints files were compared with the flat bank
-(``make compare-models``, run M8 on the spare base). Each port's worst setup
-and hold slack is taken in both modes of both revisions, at SS, TT and FF in
-functional mode and at SS and FF in shift mode, once on the model in a
-netlist that holds only the bank, and once on the routed bank from the
-hand-off's netlists and parasitics under the bank's own constraints. A port
-must have a slack on both sides or on neither, and the two may differ by at
-most 3 ps. The model holds each pin's load as one capacitance and meets the
-driving cell at the pin instead of along the routed net, and each moved bound
-is rounded to 0.1 ps.
+(``make compare-models``, run M11 on the layouts of release 1.2). Each
+port's worst setup and hold slack is taken in both modes of all four
+products, at SS, TT and FF in functional mode and at SS and FF in shift
+mode, once on the model in a netlist that holds only the bank, and once on
+the routed bank from the hand-off's netlists and parasitics under the bank's
+own constraints. A port must have a slack on both sides or on neither, and
+the two may differ by at most 3 ps. The model holds each pin's load as one
+capacitance and meets the driving cell at the pin instead of along the
+routed net, and each moved bound is rounded to 0.1 ps.
 
-Every port but scan_in[40] is within the 3 ps bound. In every product the
-setup of scan_in[40] differs by 3.1 to 3.2 ps at TT and FF in functional mode
-and at FF in shift mode. The difference lies at the port itself: its first
-buffer stands 86 um from the pin, and the model holds that net as one
-capacitance at the driving cell (9.50 ps at FF) where flat timing sees its
-resistance (6.17 ps).
+Every port of every product is within the 3 ps bound, the largest
+difference being 2.7 ps (reg_rdata[8], setup, SS). On the spare base before
+release 1.2 (M8), scan_in[40] differed by 3.2 ps, since its first buffer
+stood 86 um from the pin and the model holds that net as one capacitance at
+the driving cell. Each input's first buffer now stands at its pin (Rowan-DM
+floorplan, section 6.2), and scan_in differs by 2.4 ps at most.
 
 The following table gives the worst slack of each port group on the model
-and flat for the base, in ps (M8). Revision B is within 0.9 ps of it in every
-group figure but three at FF, where it is lower: fec_ready and syn_* setup by
-9.6 ps and scan_out hold in shift mode by 11.9 ps. The last column is the
-largest difference of any port of the group in either revision, mode or
+and flat for the base, in ps (M11). Revision B is within 1.0 ps of it in
+every group figure but two at TT, where fec_ready and syn_* setup are
+16.2 ps higher. A1 and B1 give the figures of A and B. The last column is
+the largest difference of any port of the group in any product, mode or
 corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
-fec_data, fec_valid      func   268.9 / 268.5      110.7 / 111.2      418.6 / 418.7      44.9 / 45.0        -0.5
-fec_ready                func   183.9 / 184.5      113.5 / 113.5      374.3 / 374.6      54.4 / 54.8        -0.6
-syn_*                    func   122.7 / 122.9      138.5 / 138.4      357.7 / 357.8      67.9 / 68.1        -1.4
-reg_* inputs             func   4798.4 / 4797.3    41.9 / 43.5        4872.4 / 4871.2    13.5 / 15.8        -2.4
-reg_* outputs            func   4633.6 / 4636.0    181.5 / 179.7      4793.6 / 4796.2    93.5 / 91.4        -2.6
-rst_n, reg_rst_n         func   1005.8 / 1006.2    none               1054.6 / 1055.2    none               -0.6
-scan_in                  shift  4625.5 / 4625.5    12.6 / 11.2        4778.4 / 4778.7    12.1 / 10.8        -3.2
-scan_out                 shift  4561.0 / 4562.2    93.9 / 94.0        4748.8 / 4748.6    44.1 / 44.2        -2.4
+fec_data, fec_valid      func   299.5 / 299.1      98.2 / 98.7        432.9 / 432.8      35.9 / 36.0        -0.6
+fec_ready                func   176.3 / 177.0      114.5 / 114.4      361.3 / 361.6      67.3 / 67.5        -0.8
+syn_*                    func   120.6 / 121.2      134.7 / 134.5      356.7 / 356.7      75.9 / 76.3        -1.4
+reg_* inputs             func   4748.9 / 4746.9    42.3 / 44.7        4848.4 / 4846.5    13.1 / 15.5        -2.4
+reg_* outputs            func   4630.4 / 4632.8    188.3 / 186.5      4791.6 / 4794.1    97.3 / 95.3        -2.7
+rst_n, reg_rst_n         func   991.7 / 991.9      none               1046.0 / 1046.2    none               -0.2
+scan_in                  shift  4581.6 / 4581.2    42.5 / 44.9        4757.7 / 4757.7    15.4 / 17.7        -2.4
+scan_out                 shift  4564.6 / 4565.8    93.6 / 93.8        4761.9 / 4762.5    31.3 / 31.4        -2.6
 =======================  =====  =================  =================  =================  =================  =======
 
 Each cell gives the model's slack, then the flat one. In functional mode
 scan_in and scan_out have only their bounds, and their setup slack at SS is
-844.8 ps and 725.1 ps on the model against 844.9 ps and 726.3 ps flat. The
+800.2 ps and 721.4 ps on the model against 799.9 ps and 722.5 ps flat. The
 other groups have the same slack in shift mode as in functional mode, apart
 from the setup slack of the clk ports, whose period is then 10 ns.
 

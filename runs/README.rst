@@ -119,6 +119,14 @@ R92    dm_cluster  release          2f240ce   +35.5     0        +10.3     .    
 R93    dm_hub      release          2f240ce   +134.7    0        +7.5      .         0       7,881      r84_release_1_2
 R94    rowan_dm    release          2f240ce   +111.3    0        +14.0     .         0       78,617     r84_release_1_2
 R95    dm_cluster  release, B       2f240ce   +35.4     0        +10.2     .         0       7,827      r84_release_1_2
+R96    dm_cluster  sign-off         ee9de68   +35.5     0        +10.3     .         0       7,827      r96_top_records
+R97    dm_hub      sign-off         ee9de68   +134.7    0        +7.5      .         0       7,881      r96_top_records
+R98    rowan_dm    record           ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
+R99    dm_cluster  sign-off, B      ee9de68   +35.4     0        +10.2     .         0       7,827      r96_top_records
+R100   rowan_dm    record, B        ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
+R101   dm_hub      sign-off, A1     ee9de68   +69.5     0        +7.7      .         0       7,881      r96_top_records
+R102   rowan_dm    record, A1       ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
+R103   rowan_dm    record, B1       ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -127,7 +135,9 @@ E2 gives the 1 GHz trial that froze the spare base (T10, the flow's SS and
 FF timing). R62 failed only its record, R70 only the levels check, and R75
 and R79 the hub view's minimum period at 1 GHz, which the metal ECO of
 commit 9ad1129 (T15) closed in R80 to R82. R94 failed only its record
-(section 5 of record r84_release_1_2).
+(section 2 of record r84_release_1_2), and R98, R100, R102 and R103 wrote
+the four 900 MHz tops' figures again, at the normal bars (record
+r96_top_records).
 
 2 Testbench runs
 ================
@@ -295,3 +305,11 @@ M1 of the A1 hub, A1 top and B1 top were identical to their bases (V5), and
 every port of the four products' models lay within 3 ps of flat timing
 (M10). The 900 MHz own checks (C15) passed in the same pass, and the 900 MHz
 models were not compared, because the pass was stopped first.
+
+C16, M11 and V6 ran on the 900 MHz layouts of R96 to R103 (record
+r96_top_records). The own checks passed (C16): flat setup +27.2 ps and
+hold +10.4 ps at FF, insertion 384.2 ps and skew 44.4 ps at SS, chains of
+78 to 307 flops and 0% SLVT. Every port of the four products' models lay
+within 3 ps of flat timing (M11), the largest difference being 2.7 ps at
+reg_rdata[8], which closes the scan_in[40] miss of M8. The layers below M1
+of the A1 hub, A1 top and B1 top were identical to their bases (V6).
