@@ -52,8 +52,8 @@ tenth of a picosecond. Revision B's cluster added 80 cells and moved none,
 with 210 nets rerouted. The A1 hub's metal ECO added, moved and resized no
 cell and rerouted 350 nets, and the A1 and B1 tops none and 5 nets each.
 
-The table gives the top's recorded figures before and after. The revision-B
-and A1 tops moved alike.
+The table gives the top's recorded figures before and after. The tops of
+B, A1 and B1 moved alike.
 
 ==========================  ============  ============
 Figure of rowan_dm          Before (R73)  After (R98)
