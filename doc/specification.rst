@@ -206,7 +206,9 @@ Each engine has a 64x21 single-port SRAM for its payload, written from the link
 and read into its bit FIFO. Engine reads have priority. A link word waits in a
 two-word skid buffer, and a read is issued only while no word waits at the
 engine, so reads come at most every other cycle and no word is lost. The
-SRAM's output drives the engine's word input directly. A word's address is
+SRAM's output drives the engine's word input in the cycle after the read, and
+a word that the engine does not take then waits in a 21-bit register. A
+word's address is
 free once its read is issued. pay_start has no load inside the cluster,
 because engines tell start words from payload words by counting. Four frames of at most 13 words fit in 52 of the 64 words. The
 composition table is one 64x28 single-port SRAM per cluster. A cfg access
@@ -260,8 +262,10 @@ mapper pulses seq_done and returns the engine's credit one edge later.
 4 Memories
 ==========
 
-The bank holds 24 macros, each behind a wrapper. The kit's simulation models of
-these macros are missing or have other ports, so the project has its own.
+The bank holds 24 macros, each behind a wrapper. The kit's simulation model of
+fakeram7_64x21 has the wrapper's ports but merges a written word into the old
+one, and those of fakeram7_64x28 and fakeregfile_128x64 are an empty module
+and a model with other ports, so the project has its own model of each.
 
 ======================  ====================  ============  =====  ===========  ==========
 Use                     Macro                 Size um       Count  Ports        Power mW
@@ -272,9 +276,12 @@ corner turn             fakeregfile_128x64    8.36 x 33.60  4      1 read,      
                                                                    1 write
 ======================  ====================  ============  =====  ===========  ==========
 
-Read data appears after the clock edge that samples the read address. A
-single-port macro holds its read data after a write. The corner turn is never
-read and written at the same address in one cycle.
+Read data appears after the clock edge that samples the read address and is
+defined only until the next edge, because the macros load their outputs at a
+write as well and leave them undefined after an idle cycle. Every user takes
+the data in the cycle after its read, and the project's models make it
+unknown after any other cycle, so that simulation shows a later use. The
+corner turn is never read and written at the same address in one cycle.
 
 5 Clocks, resets and modes
 ==========================

@@ -62,9 +62,9 @@ module dm_payload_buffer (
   // SRAM port
   // --------------------------------------------------------------------------
 
-  // The next read waits until the engine has taken the word on rd_out, so
-  // reads come at most every other cycle and a link word never waits more
-  // than one cycle for the port.
+  // The next read waits until the engine has taken the word, so reads come
+  // at most every other cycle and a link word never waits more than one
+  // cycle for the port.
   assign read_issue  = !word_valid && !buffer_empty;
   assign write_issue = !read_issue && skid_count != 2'd0;
   assign skid_pop    = write_issue;
@@ -85,14 +85,42 @@ module dm_payload_buffer (
     end
   end
 
+  logic [20:0] read_data;
+
   dm_ram_64x21 u_ram (
     .clk        (clk),
     .enable     (read_issue || write_issue),
     .write      (write_issue),
     .address    (read_issue ? read_pointer[5:0] : write_pointer[5:0]),
     .write_data (skid_data[skid_read_slot]),
-    .read_data  (word_data)
+    .read_data  (read_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Read word
+  // --------------------------------------------------------------------------
+
+  // The macro's read data is defined only in the cycle after its read, while
+  // writes and idle cycles go on at the port. A word that the engine does not
+  // take in that cycle waits in held_word.
+  logic        read_returned;
+  logic [20:0] held_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_returned <= 1'b0;
+    end else begin
+      read_returned <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_returned) begin
+      held_word <= read_data;
+    end
+  end
+
+  assign word_data = read_returned ? read_data : held_word;
 
   // --------------------------------------------------------------------------
   // Overflow checks

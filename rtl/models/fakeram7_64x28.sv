@@ -19,10 +19,13 @@ module fakeram7_64x28 (
     end
   end
 
-  // read data holds through writes and idle cycles
+  // Read data is defined only in the cycle after a read. The macro loads
+  // rd_out at writes too, so the model makes it unknown after any other cycle.
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

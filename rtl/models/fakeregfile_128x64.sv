@@ -23,10 +23,12 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read port
+  // Read port, defined only in the cycle after a read
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
