@@ -38,7 +38,10 @@ module dm_sequencer (
   assign enable_rise = enable && !enable_q;
   assign issue_valid = seq_valid && seq_ready;
 
-  // A position left above a shortened schedule starts over at entry 0.
+  // The position wraps at issue, against the LAST that the issued descriptor
+  // was formed with, because a raise of LAST before the next issue must not
+  // move the schedule on. A position left above a shortened schedule starts
+  // over at entry 0.
   assign current_position = position > schedule_last ? 4'd0 : position;
 
   // --------------------------------------------------------------------------
@@ -46,7 +49,9 @@ module dm_sequencer (
   // --------------------------------------------------------------------------
 
   logic [3:0] lookup_position;
+  logic [3:0] lookup_last;
   logic [3:0] seq_position;
+  logic [3:0] seq_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,7 +62,7 @@ module dm_sequencer (
       if (enable_rise) begin
         position <= '0;
       end else if (issue_valid) begin
-        position <= seq_position + 4'd1;
+        position <= seq_position == seq_last ? 4'd0 : seq_position + 4'd1;
       end
     end
   end
@@ -86,6 +91,7 @@ module dm_sequencer (
 
   always_ff @(posedge clk) begin
     lookup_position   <= current_position;
+    lookup_last       <= schedule_last;
     lookup_subcarrier <= schedule[current_position];
     lookup_step       <= step[schedule[current_position]];
   end
@@ -94,6 +100,7 @@ module dm_sequencer (
 
   always_ff @(posedge clk) begin
     seq_position   <= lookup_position;
+    seq_last       <= lookup_last;
     seq_subcarrier <= lookup_subcarrier;
     seq_entry      <= rate_lookup_entry;
     seq_k          <= rate_lookup_k;
