@@ -290,11 +290,10 @@ loop-cone: build/dm_cluster/3_place.odb build/dm_cluster/6_final.odb
 # ----------------------------------------------------------------------------
 
 # The floorplan check's report of each level is taken as it stands, and the
-# SLVT share comes from the flow's summary of TARGETS_STAGE. TARGETS_SUMMARY
-# can name another summary of a level as LEVEL=FILE.
-# The 1 GHz grade swaps cells to SLVT after the tree and on global routes as
-# well, so its share is read from the final layout.
-TARGETS_STAGE   ?= $(if $(GRADE),6_final,3_place)
+# SLVT share comes from the flow's summary of TARGETS_STAGE, the final layout
+# by default, since repair after the tree and on global routes can free SLVT.
+# TARGETS_SUMMARY can name another summary of a level as LEVEL=FILE.
+TARGETS_STAGE   ?= 6_final
 TARGETS_SUMMARY ?=
 
 check-targets: $(foreach level,$(LEVEL_LIST),$(BUILD)/$(level)/$(TARGETS_STAGE).odb)
@@ -306,3 +305,16 @@ check-targets: $(foreach level,$(LEVEL_LIST),$(BUILD)/$(level)/$(TARGETS_STAGE).
 	@status=0; $(PYTHON) scripts/check_targets.py --stage $(TARGETS_STAGE) --root $(BUILD) --floorplan-logs $(CHECKS)/targets \
 	    $(foreach entry,$(TARGETS_SUMMARY),--summary $(entry)) \
 	    > $(CHECKS)/targets/targets.rpt || status=$$?; cat $(CHECKS)/targets/targets.rpt; exit $$status
+
+# The final stage's SLVT check on the routed cluster with half its cells
+# swapped to SLVT. The case passes only when the stage fails on the cap.
+.PHONY: slvt-bad-input
+slvt-bad-input: $(BUILD)/dm_cluster/6_final.odb
+	@mkdir -p $(CHECKS)/cases/slvt
+	@if LEVEL=dm_cluster BUILD_DIR=$(BUILD)/dm_cluster CASE_DIR=$(CHECKS)/cases/slvt FLOW_HOME=$(FLOW_HOME) \
+	    SDC=$(SDC_dm_cluster) SHIFT_SDC=$(SHIFT_SDC_dm_cluster) THREADS=$(STAGE_THREADS) \
+	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) tests/cases/slvt_over_cap.tcl > $(CHECKS)/cases/slvt/run.log 2>&1; then \
+	    echo "slvt-bad-input: FAIL, the final stage passed with the share over the cap"; exit 1; fi
+	@grep -E '^slvt_over_cap:|is over the cap' $(CHECKS)/cases/slvt/run.log \
+	    || { tail -n 20 $(CHECKS)/cases/slvt/run.log; echo "slvt-bad-input: FAIL, the stage stopped for another reason"; exit 1; }
+	@echo "slvt-bad-input: the final stage failed on the SLVT cap, as it must"

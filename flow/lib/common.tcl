@@ -185,6 +185,19 @@ proc area_summary {} {
     row_utilization $row_utilization slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
 }
 
+# A stage that ends above the level's SLVT cap fails once its reports are out.
+proc check_slvt_cap {stage} {
+  global slvt_cap
+  if {![info exists slvt_cap]} {
+    error "$stage: no slvt_cap, so the SLVT share cannot be judged"
+  }
+  set share [dict get [area_summary] slvt_share]
+  if {$share > $slvt_cap} {
+    error [format "%s: SLVT share %.2f %% is over the cap of %.0f %%" $stage $share $slvt_cap]
+  }
+  puts [format "%s: SLVT share %.2f %%, cap %.0f %%" $stage $share $slvt_cap]
+}
+
 proc report_area {stage} {
   global build_dir
   set die [[ord::get_db_block] getDieArea]

@@ -56,6 +56,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary 3_place
 save_stage 3_place
+check_slvt_cap 3_place
 
 # Congestion estimate
 tee -file $build_dir/reports/3_place.route.rpt [list global_route -allow_congestion -verbose \

@@ -85,10 +85,6 @@ proc repair_setup_and_hold {stage} {
     repair_design -slew_margin $slew_margin
     repair_timing -hold -hold_margin $hold_margin
   }
-  set share [dict get [area_summary] slvt_share]
-  if {$share > $slvt_cap} {
-    puts [format "repair: %s SLVT share %.2f %% is over the cap of %.0f %%" $stage $share $slvt_cap]
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -398,4 +394,5 @@ proc report_stage {stage {extra {}}} {
   }
   close $out
   puts [read [open $build_dir/reports/$stage.summary.rpt]]
+  check_slvt_cap $stage
 }
