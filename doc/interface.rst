@@ -61,8 +61,8 @@ the rate table when the frame's descriptor is issued (section 4.3). Frames are
 numbered from 0 after each core reset.
 
 The bank may take beats ahead of the frames that it has issued and holds at
-most 512 stream bits that no frame has used. Bits held when the core reset
-asserts are discarded.
+most 512 stream bits beyond the end of the last frame issued. Bits held when
+the core reset asserts are discarded.
 
 2.2 Output
 ----------
@@ -74,15 +74,15 @@ holds the frame's subcarrier on all eight beats. syn_valid may drop between
 beats or frames when a frame is late, but the order never changes. syn_data,
 syn_frame and syn_subcarrier are 0 while syn_valid is 0.
 
-The level in a lane is formed from the amplitude a (0 to 3), the sign s and the
-gain g of the frame's subcarrier (SC_CFG.GAIN, an unsigned number with three
-fraction bits). Products A (base revision) and B (revision B) truncate the
-magnitude. Products A1 and B1, which are A and B with metal revision 1, round
-it to the nearest level, with halves rounded up:
+The level that carries amplitude i is formed from its value a (0 to 3), the
+sign s(i) of amplitude i and the gain g of the frame's subcarrier (SC_CFG.GAIN,
+an unsigned number with three fraction bits). Products A (base revision) and B
+(revision B) truncate the magnitude. Products A1 and B1, which are A and B with
+metal revision 1, round it to the nearest level, with halves rounded up:
 
     m     = min(127, ((2a + 1) * g) >> 3)         A and B
     m     = min(127, ((2a + 1) * g + 4) >> 3)     A1 and B1
-    level = s ? -m : m                            (8-bit two's complement)
+    level = s(i) ? -m : m                         (8-bit two's complement)
 
 For example, amplitude 0 at a gain of 252 gives 31 in A and B and 32 in A1
 and B1. With the reset gain of 8 both rules give the plain PM-64QAM values
@@ -95,10 +95,11 @@ the old or the new gain, and which is not specified.
 --------------
 
 With the input never stalled and legal k (section 3.5), the bank delivers 16
-levels per cycle after its start-up, so one frame every eight cycles,
-sustained across frame boundaries. The start-up from enable to the first beat
-is about 180 cycles. The same rate holds for k above the bound of section 3.5,
-up to 245, so a RATE entry set too high costs no throughput.
+levels per cycle after its start-up, so one frame every eight cycles, sustained
+across frame boundaries. With fec_valid at 1 from the acknowledge of the write
+that sets CTRL.ENABLE, the first beat is delivered within 132 clk cycles of
+that acknowledge. The same rate holds for k above the bound of section 3.5, up
+to 245, so a RATE entry set too high costs no throughput.
 
 3 Matcher arithmetic
 ====================
@@ -201,8 +202,9 @@ While CTRL.ENABLE is 1 the sequencer issues one descriptor per frame, in frame
 order, as fast as the hub accepts them. The subcarrier of a frame is
 SCHED[pos], where pos starts at 0 and advances by one per frame. It returns to
 0 after a frame that used entry LAST, with LAST as in force when that frame
-was issued, and a frame issued while pos is above LAST takes entry 0. pos
-returns to 0 at a core reset and when a write sets CTRL.ENABLE from 0 to 1.
+was issued. A frame issued while pos is above LAST is issued at pos 0 with
+entry 0, and pos then goes on from 0 as usual. pos returns to 0 at a core
+reset and when a write sets CTRL.ENABLE from 0 to 1.
 
 4.3 Descriptor
 --------------
@@ -231,19 +233,22 @@ issued.
 ----------
 
 The master raises reg_req with reg_write, reg_addr and reg_wdata, and holds all
-four until the cycle in which reg_ack is 1. A request is in flight from the
-reg_clk edge at which the port takes it until its acknowledge. A request
-raised during a reset is not taken until the reset ends, and then completes
-normally. In that cycle reg_rdata holds the
-read data and reg_error tells whether the access was refused. In every other
-cycle both are 0. reg_req may stay
-1 into the next cycle to start the next access with new address and data. The
-acknowledge comes within 40 reg_clk cycles of the request when no reset
-intervenes. A refused write changes nothing, and a refused read returns 0.
+four until the cycle in which reg_ack is 1. In that cycle reg_rdata holds the
+read data, or 0 for a write, and reg_error tells whether the access was
+refused. In every other cycle both are 0. reg_req may stay 1 into the next
+cycle to start the next access with new address and data.
+
+Outside a reset, the port takes a request at the first reg_clk edge at which
+reg_req is 1 and the previous handshake has ended, which is the fourth edge
+after the edge that drove the previous acknowledge. The request is in flight
+from that edge until its acknowledge. The acknowledge comes within 40 reg_clk
+cycles of the request when no reset intervenes. A request raised during a
+reset is not taken until the reset ends, and then completes normally.
 
 An access is refused for an address not in the map, a write to a read-only
 register, a write that breaks a rule below, and a request that a core reset
-ends (section 6).
+ends (section 6.1). A write refused for its address or by a rule changes
+nothing, and a refused read returns 0.
 
 5.2 Map
 -------
@@ -257,7 +262,7 @@ Address       Name             Access  Reset       Fields
 0x000         ID               RO      see below   constant, by product (table below)
 0x001         CTRL             RW      0           [0] ENABLE
 0x002         STATUS           RO      0x1         [0] IDLE (no frame issued and not delivered),
-                                                   [1] ENABLED
+                                                   [1] ENABLED (reads CTRL.ENABLE)
 0x003         SCHED_LEN        RW      0           [3:0] LAST, the schedule's last entry
 0x004         FRAMES_ISSUED    RO      0           descriptors issued since the core reset
 0x005         FRAMES_OUT       RO      0           frames delivered since the core reset
@@ -270,8 +275,9 @@ Address       Name             Access  Reset       Fields
 0x200+64c+e   COMP_COPY[c][e]  RO      none        copy of COMP[e] in cluster c = 1 to 3
 ============  ===============  ======  ==========  ================================================
 
-Reads of COMP[e] return cluster 0's copy. The composition tables are memories:
-no reset changes them.
+FRAMES_OUT and STATUS.IDLE follow the last beat of a frame within 4 clk cycles,
+as BUSY_LO and BUSY_HI do (section 5.3). Reads of COMP[e] return cluster 0's
+copy. The composition tables are memories: no reset changes them.
 
 The low byte of ID counts metal revisions. Revision B keeps the ID of the
 base revision, so the ID does not tell A from B, nor A1 from B1. The
@@ -309,39 +315,44 @@ asynchronously and acts on it at clk edges:
 
 - fec_ready and syn_valid are 0 from the third rising clk edge after rst_n
   falls, at the latest (the edges counted from the first that follows the
-  fall by the capture flop's reset-to-output time and setup), and stay 0 until at least the second edge after rst_n
-  rises. A beat taken in the cycles before that is discarded with the frames in
-  flight.
+  fall by the capture flop's reset-to-output time and setup), and stay 0
+  until at least the second edge after rst_n rises. A beat taken in the
+  cycles before that is discarded with the frames in flight.
 - Every register of the clk domain returns to its reset value, frame numbering
   and the stream restart, and all frames in flight are lost. The composition
   tables keep their contents.
-- The register port answers a request in flight with reg_error and holds new
-  requests until the reset has ended on both sides. No request is lost or
-  repeated: a request is either refused, or carried out once after the reset,
-  or carried out once before it and then undone by the reset values.
-- A COMP write in flight when rst_n asserts is answered with reg_error. It
-  may or may not have reached the composition tables, and it reaches all four
-  copies or none, because the four clusters see the write and the reset in
-  the same cycle. Software rewrites the entry after a refused write.
+- The register port answers a request in flight on the first reg_clk edge
+  after rst_n falls, counted as for the clk edges. The answer is the
+  request's own if it has already crossed from the clk domain, and reg_error
+  otherwise. New requests are held until the reset has ended on both sides,
+  and a held request is answered within 40 reg_clk cycles of the third
+  reg_clk edge after rst_n rises. No request is lost or repeated: a request
+  is either refused, or carried out once after the reset, or carried out once
+  before it and then undone by the reset values.
+- A COMP write that a core reset refuses may or may not have reached the
+  composition tables, and it reaches all four copies or none, because the four
+  clusters see the write and the reset in the same cycle. Software rewrites the
+  entry after a refused write.
 - fec_ready is 1 again within 16 cycles after rst_n rises.
 
 6.2 Register port reset
 -----------------------
 
 reg_rst_n alone resets the reg_clk side of the register port. A request in
-flight is abandoned without an acknowledge, and no reg_ack comes from the
-third reg_clk edge after reg_rst_n falls. It may or may not have been carried
-out. The clk domain keeps its configuration and traffic. The port takes no
-request while reg_rst_n is asserted, and takes the first request on the third
-reg_clk edge after its release, once the clk side has confirmed that the
-handshake is idle. After a core reset the first request is taken on the third
-reg_clk edge after rst_n rises.
+flight is abandoned without an acknowledge, and no reg_ack comes from the first
+reg_clk edge after reg_rst_n falls (counted as in section 6.1). It may or may
+not have been carried out. The clk domain keeps its configuration and traffic.
+The port takes no request while reg_rst_n is asserted, and takes the first
+request on the third reg_clk edge after its release, once the clk side has
+confirmed that the handshake is idle. After a core reset the first request is
+taken on the third reg_clk edge after rst_n rises.
 
 6.3 Both resets
 ---------------
 
-The two resets are independent. Their order of assertion and release does not
-matter.
+The two resets are independent. While each is released with clk at its rated
+period (Rowan-DM integration notes, section 3), their order of assertion and
+release does not matter.
 
 7 Ordering where requests meet
 ==============================
