@@ -155,9 +155,14 @@ TT      263.3 to 291.5 ps            28.2 ps     74.3 ps
 FF      220.1 to 243.3 ps            23.1 ps     59.5 ps
 ======  ===========================  ==========  ==========================
 
-rst_n and reg_rst_n are asynchronous. Each needs only a clean edge at the pin.
-clk and reg_clk are unrelated, and the block holds every crossing between them
-internally.
+rst_n and reg_rst_n are asynchronous. Each needs a clean edge at the pin and
+may assert at any time, but must be released only while clk runs at its rated
+period. A reset released while clk is stopped or far slower can leave the
+register port without acknowledges until the next reset released with clk at
+speed. reg_clk may be stopped while reg_rst_n is asserted, and clk may then
+run and rst_n be released. The port answers once reg_clk runs and reg_rst_n
+has been released. clk and reg_clk are unrelated, and the block holds every
+crossing between them internally.
 
 The models under their constraints files were compared with the flat bank
 (``make compare-models``, run M11 on the layouts of release 1.2). Each
