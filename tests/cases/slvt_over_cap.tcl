@@ -10,13 +10,13 @@ set_stage_threads
 
 load_corner_stage 6_final
 
-# Every second logic cell that has an SLVT twin of the same footprint
+# Every second logic cell that has an SLVT twin, spares aside
 set db [ord::get_db]
 set swapped 0
 set count 0
 foreach inst [block_insts] {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name] || [string match *ICG* $name] \
+  if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_L $name] || [string match *ICG* $name] \
       || [string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
     continue
   }
