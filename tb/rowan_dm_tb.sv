@@ -167,6 +167,7 @@ module rowan_dm_tb;
   composition_t     comp_table [64];
   bit               comp_known [64];
   int               frame_subcarrier [$];
+  int               frame_position [$];
   int               position_next = 0;
 
   function automatic schedule_config_t reset_config_value();
@@ -190,6 +191,7 @@ module rowan_dm_tb;
     changes.delete();
     enable_frames.delete();
     frame_subcarrier.delete();
+    frame_position.delete();
     position_next = 0;
     issue_limit = 0;
     issued_floor = 0;
@@ -256,6 +258,7 @@ module rowan_dm_tb;
         position_next = 0;
       position = (position_next > int'(sure.last)) ? 0 : position_next;
       frame_subcarrier.push_back(int'(sure.sched[position]));
+      frame_position.push_back(position);
       position_next = (position >= int'(sure.last)) ? 0 : position + 1;
     end
 
@@ -517,8 +520,8 @@ module rowan_dm_tb;
       bench_fail($sformatf("syn_frame on beat %0d of frame %0d", beat_out, frame_out));
     end
     if (int'(syn_subcarrier) != current_subcarrier)
-      bench_fail($sformatf("frame %0d beat %0d: syn_subcarrier %0d, expected %0d", frame_out, beat_out,
-                           syn_subcarrier, current_subcarrier));
+      bench_fail($sformatf("frame %0d beat %0d: syn_subcarrier %0d, expected %0d from SCHED[%0d]", frame_out,
+                           beat_out, syn_subcarrier, current_subcarrier, frame_position[frame_out]));
     if (trace)
       $display("[%0t] frame %0d beat %0d, subcarrier %0d, k %0d", $time, frame_out, beat_out, syn_subcarrier,
                current_k);
@@ -1092,14 +1095,14 @@ module rowan_dm_tb;
 
   // Holds the input until FRAMES_ISSUED stops moving, so that a schedule
   // change lands on a known frame.
-  task automatic pause_input();
+  task automatic pause_input(int gap = 100);
     logic [31:0] first;
     logic [31:0] second;
     input_paused = 1'b1;
     wait_cycles(200);
     read_register(ADDRESS_FRAMES_ISSUED, first);
     for (int attempt = 0; attempt < 20; attempt++) begin
-      wait_cycles(100);
+      wait_cycles(gap);
       read_register(ADDRESS_FRAMES_ISSUED, second);
       if (second == first)
         return;
@@ -1626,6 +1629,91 @@ module rowan_dm_tb;
   endtask
 
   // ==========================================================================
+  // Schedule raised from LAST 0
+  // ==========================================================================
+
+  // Counts n0 to n3, k, rate step and gain of subcarriers 0 to 7. No two
+  // entries share a composition, k or gain. A frame taken from the wrong
+  // schedule entry therefore differs in its subcarrier, its input bits and
+  // its levels.
+  localparam int RAISE_COUNTS [8][4] = '{
+    '{34, 34, 30, 30},
+    '{64, 32, 16, 16},
+    '{16, 48, 48, 16},
+    '{90, 20, 10, 8},
+    '{24, 24, 40, 40},
+    '{50, 50, 14, 14},
+    '{10, 30, 40, 48},
+    '{100, 16, 8, 4}
+  };
+  localparam int RAISE_K [8]    = '{220, 150, 200, 100, 190, 170, 130, 60};
+  localparam int RAISE_STEP [8] = '{3, 6, 1, 4, 7, 2, 5, 0};
+  localparam int RAISE_GAIN [8] = '{11, 14, 9, 20, 26, 17, 31, 40};
+
+  // Second entry of subcarrier 0, and the subcarrier written to SCHED[0]
+  localparam int RAISE_SPARE_COUNTS [4] = '{44, 36, 28, 20};
+  localparam int RAISE_SPARE_K          = 210;
+  localparam int RAISE_SPARE_STEP       = 5;
+  localparam int RAISE_SCHED_SUBCARRIER = 7;
+
+  // FRAMES_ISSUED is read 300 cycles apart, three times the gap of the
+  // other holds, so that the hub has stopped taking descriptors before
+  // LAST moves.
+  localparam int RAISE_LAST   = 6;
+  localparam int RAISE_FRAMES = 28;
+  localparam int RAISE_GAP    = 300;
+
+  task automatic program_raise_traffic();
+    for (int subcarrier = 0; subcarrier < 8; subcarrier++) begin
+      program_entry(8 * subcarrier + RAISE_STEP[subcarrier],
+                    make_composition(RAISE_COUNTS[subcarrier][0], RAISE_COUNTS[subcarrier][1],
+                                     RAISE_COUNTS[subcarrier][2], RAISE_COUNTS[subcarrier][3]),
+                    RAISE_K[subcarrier]);
+      program_subcarrier(subcarrier, RAISE_STEP[subcarrier], RAISE_GAIN[subcarrier]);
+    end
+    program_entry(RAISE_SPARE_STEP,
+                  make_composition(RAISE_SPARE_COUNTS[0], RAISE_SPARE_COUNTS[1], RAISE_SPARE_COUNTS[2],
+                                   RAISE_SPARE_COUNTS[3]),
+                  RAISE_SPARE_K);
+    for (int position = 0; position < 16; position++)
+      config_write(ADDRESS_SCHED + 12'(position), 32'(position % 8));
+    config_write(ADDRESS_SCHED_LEN, 32'd0);
+  endtask
+
+  // Frames on SCHED[0] with LAST 0, then the input held until the next
+  // descriptor waits for the hub
+  task automatic hold_at_last_zero(int frames);
+    if (config_now.last != '0) begin
+      pause_input(RAISE_GAP);
+      config_write(ADDRESS_SCHED_LEN, 32'd0);
+      if (changes[$].first_sure != changes[$].first_maybe)
+        bench_fail("bench: SCHED_LEN change not pinned");
+    end
+    input_paused = 1'b0;
+    wait_delivered(delivered + frames);
+    pause_input(RAISE_GAP);
+  endtask
+
+  // The frame before the raise used entry LAST = 0, so the waiting one must
+  // take SCHED[0], and the frames after it SCHED[1] to SCHED[LAST].
+  task automatic raise_schedule(string name);
+    int frame;
+    int subcarrier;
+    int entry_sure;
+    int entry_maybe;
+
+    config_write(ADDRESS_SCHED_LEN, 32'(RAISE_LAST));
+    frame = changes[$].first_sure;
+    if (frame != changes[$].first_maybe)
+      bench_fail("bench: SCHED_LEN raise not pinned");
+    frame_schedule(frame, subcarrier, entry_sure, entry_maybe);
+    $display("registers: LAST raised from 0 to %0d %s, frame %0d waiting, expected from SCHED[%0d] on subcarrier %0d, entry %0d",
+             RAISE_LAST, name, frame, frame_position[frame], subcarrier, entry_sure);
+    input_paused = 1'b0;
+    wait_delivered(frame + 2 * (RAISE_LAST + 1));
+  endtask
+
+  // ==========================================================================
   // Run: register port during matching
   // ==========================================================================
 
@@ -1775,6 +1863,21 @@ module rowan_dm_tb;
       bench_fail("bench: SCHED_LEN change not pinned");
     input_paused = 1'b0;
     wait_delivered(delivered + 12);
+    drain();
+
+    // Schedule raised from LAST 0 while a descriptor waits: with no other
+    // write, after a STEP write to subcarrier 0, after a SCHED[0] write
+    stall_permille = 0;
+    program_raise_traffic();
+    start_traffic();
+    hold_at_last_zero(RAISE_FRAMES);
+    raise_schedule("with no other write");
+    hold_at_last_zero(RAISE_FRAMES);
+    program_subcarrier(0, RAISE_SPARE_STEP, RAISE_GAIN[0]);
+    raise_schedule("after a STEP write to subcarrier 0");
+    hold_at_last_zero(RAISE_FRAMES);
+    config_write(ADDRESS_SCHED, 32'(RAISE_SCHED_SUBCARRIER));
+    raise_schedule("after a SCHED[0] write");
 
     // Stop and check that everything is free again
     drain();
