@@ -268,6 +268,22 @@ memory-paths: $(foreach block,dm_cluster dm_hub,$(BUILD)/$(block)/6_final.odb)
 	done
 
 # ----------------------------------------------------------------------------
+# Reset capture
+# ----------------------------------------------------------------------------
+
+# The time at SS from each reset's fall at the pin, through the capture
+# flop's reset-to-output arc, to the setup of the flop after it, from which
+# the interface counts the clock edges of a reset.
+.PHONY: reset-capture
+reset-capture: $(BUILD)/rowan_dm/6_final.odb
+	@mkdir -p $(CHECKS)/reset
+	@LEVEL=rowan_dm BUILD_DIR=$(BUILD)/rowan_dm FLOW_HOME=$(FLOW_HOME) SDC=$(SDC_rowan_dm) \
+	    RESET_REPORT=$(CHECKS)/reset/reset_capture.rpt \
+	    timeout $(CHECK_SECONDS) $(PNR) $(PNR_FLAGS) scripts/reset_capture.tcl > $(CHECKS)/reset/run.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/reset/run.log; exit 1; }
+	@cat $(CHECKS)/reset/reset_capture.rpt
+
+# ----------------------------------------------------------------------------
 # Engine cones at 1 GHz
 # ----------------------------------------------------------------------------
 
