@@ -204,12 +204,13 @@ is therefore about 30,000 cells instead of 22,000.
 
 Each engine has a 64x21 single-port SRAM for its payload, written from the link
 and read into its bit FIFO. Engine reads have priority. A link word waits in a
-two-word skid buffer, and a read is issued only while no word waits at the
-engine, so reads come at most every other cycle and no word is lost. The
-SRAM's output drives the engine's word input in the cycle after the read, and
-a word that the engine does not take then waits in a 21-bit register. A
-word's address is
-free once its read is issued. pay_start has no load inside the cluster,
+two-word skid buffer. A read is issued after a cycle in which the engine was
+ready and never while a read returns, so reads come at most every other cycle
+and no word is lost. The SRAM's output drives the engine's word input
+directly and is offered for the cycle after the read alone. The read pointer
+moves when the engine takes the word, and a word that the engine does not take
+then is read again. A word's address is free once the engine has taken it.
+pay_start has no load inside the cluster,
 because engines tell start words from payload words by counting. Four frames of at most 13 words fit in 52 of the 64 words. The
 composition table is one 64x28 single-port SRAM per cluster. A cfg access
 goes first, so that the four clusters write a broadcast entry on the same

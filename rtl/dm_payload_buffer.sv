@@ -62,10 +62,14 @@ module dm_payload_buffer (
   // SRAM port
   // --------------------------------------------------------------------------
 
-  // The next read waits until the engine has taken the word, so reads come
-  // at most every other cycle and a link word never waits more than one
-  // cycle for the port.
-  assign read_issue  = !word_valid && !buffer_empty;
+  // The macro's read data is defined only in the cycle after its read, so
+  // the word is offered in that cycle alone, and one that the engine leaves
+  // is read again. A read follows a cycle in which the engine was ready, so
+  // that a held-off engine does not keep the port busy. Reads come at most
+  // every other cycle, and a link word never waits more than one cycle.
+  logic ready_before;
+
+  assign read_issue  = ready_before && !word_valid && !buffer_empty;
   assign write_issue = !read_issue && skid_count != 2'd0;
   assign skid_pop    = write_issue;
 
@@ -74,18 +78,18 @@ module dm_payload_buffer (
       write_pointer <= 7'd0;
       read_pointer  <= 7'd0;
       word_valid    <= 1'b0;
+      ready_before  <= 1'b0;
     end else begin
       if (write_issue) begin
         write_pointer <= write_pointer + 7'd1;
       end
-      if (read_issue) begin
+      if (word_valid && word_ready) begin
         read_pointer <= read_pointer + 7'd1;
       end
-      word_valid <= read_issue || (word_valid && !word_ready);
+      word_valid   <= read_issue;
+      ready_before <= word_ready;
     end
   end
-
-  logic [20:0] read_data;
 
   dm_ram_64x21 u_ram (
     .clk        (clk),
@@ -93,41 +97,15 @@ module dm_payload_buffer (
     .write      (write_issue),
     .address    (read_issue ? read_pointer[5:0] : write_pointer[5:0]),
     .write_data (skid_data[skid_read_slot]),
-    .read_data  (read_data)
+    .read_data  (word_data)
   );
-
-  // --------------------------------------------------------------------------
-  // Read word
-  // --------------------------------------------------------------------------
-
-  // The macro's read data is defined only in the cycle after its read, while
-  // writes and idle cycles go on at the port. A word that the engine does not
-  // take in that cycle waits in held_word.
-  logic        read_returned;
-  logic [20:0] held_word;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_returned <= 1'b0;
-    end else begin
-      read_returned <= read_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_returned) begin
-      held_word <= read_data;
-    end
-  end
-
-  assign word_data = read_returned ? read_data : held_word;
 
   // --------------------------------------------------------------------------
   // Overflow checks
   // --------------------------------------------------------------------------
 
-  // A word is free once its read has been issued. Writing while all 64
-  // addresses hold unread words overwrites the word at the read pointer.
+  // A word is free once the engine has taken it. Writing while all 64
+  // addresses hold untaken words overwrites the word at the read pointer.
   payload_word_overwritten : assert property (
     @(posedge clk) disable iff (rst)
     !(write_issue && occupancy == 7'd64)

@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Outline
-lassign [core_size $utilization $aspect $width_step $width_gap] core_width core_height
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  lassign [core_size $utilization $aspect $width_step $width_gap] core_width core_height
+}
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \

@@ -8,6 +8,10 @@ set block_views       {}
 
 # Floorplan
 set utilization       0.54
+
+# The outline is frozen with the RTL and held by the die area limit, so the
+# core is given here. core_size derives it from the netlist for a new outline.
+set frozen_core       {84.024 93.150}
 set aspect            1.0
 set core_margin       1.08
 set macro_halo        1.0
