@@ -317,15 +317,15 @@ asynchronously and acts on it at clk edges:
   falls, at the latest, and stay 0 until at least the second edge after
   rst_n rises. A beat taken in the cycles before that is discarded with the
   frames in flight. The edges after the fall are counted from the first that
-  follows it at the pin by 250 ps, which covers the wires, the capture flop's
-  reset-to-output time and the next flop's setup at SS (at most 244.4 ps in
+  follows it at the pin by 275 ps, which covers the wires, the capture flop's
+  reset-to-output time and the next flop's setup at SS (at most 253.2 ps in
   the layouts of both grades, run C19 of Rowan-DM runs).
 - Every register of the clk domain returns to its reset value, frame numbering
   and the stream restart, and all frames in flight are lost. The composition
   tables keep their contents.
 - The register port answers a request in flight on the first reg_clk edge
   after rst_n falls, counted as for the clk edges but from 375 ps after the
-  fall (at most 370.1 ps, C19). The answer is the request's own if it has
+  fall (at most 363.4 ps, C19). The answer is the request's own if it has
   already crossed from the clk domain, and reg_error otherwise. New requests are held until the reset has ended on both sides,
   and a held request is answered within 40 reg_clk cycles of the third
   reg_clk edge after rst_n rises. No request is lost or repeated: a request
@@ -342,8 +342,8 @@ asynchronously and acts on it at clk edges:
 
 reg_rst_n alone resets the reg_clk side of the register port. A request in
 flight is abandoned without an acknowledge, and no reg_ack comes from the first
-reg_clk edge after reg_rst_n falls (counted as in section 6.1, from 510 ps
-after the fall, at most 502.3 ps in C19). It may or may
+reg_clk edge after reg_rst_n falls (counted as in section 6.1, from 475 ps
+after the fall, at most 436.3 ps in C19). It may or may
 not have been carried out. The clk domain keeps its configuration and traffic.
 The port takes no request while reg_rst_n is asserted, and takes the first
 request on the third reg_clk edge after its release, once the clk side has
