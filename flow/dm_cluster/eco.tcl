@@ -7,6 +7,8 @@
 # cells: its table counts swap fields, its padded payload bits are inverted,
 # and its level register loads the complement.
 set eco_inverter      INVx2_ASAP7_75t_L
+set eco_wide_inverter INVx4_ASAP7_75t_L
+set eco_wide_loads    16
 set eco_change_limit  0.02
 set eco_engines       {0 1 2 3}
 
@@ -29,12 +31,18 @@ foreach engine $eco_engines {
 
   # Payload polarity
   # The bit FIFO's padded outputs feed both the first code point and the
-  # shift-in, so one inverter a bit covers both.
-  for {set bit 0} {$bit < 8} {incr bit} {
-    eco_invert_net "$prefix.window\[$bit\]" eco_engine${engine}_window$bit $eco_inverter
-  }
-  for {set bit 0} {$bit < 10} {incr bit} {
-    eco_invert_net "$prefix.head\[$bit\]" eco_engine${engine}_head$bit $eco_inverter
+  # shift-in, so one inverter a bit covers both. A net of more than
+  # eco_wide_loads loads gets INVx4, since a window bit's 36 loads behind
+  # INVx2 left a 100 ps slew in the loop at 1,000 ps.
+  foreach {name count} {window 8 head 10} {
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set net_name "$prefix.$name\[$bit\]"
+      set master $eco_inverter
+      if {[llength [eco_loads [eco_net $net_name]]] > $eco_wide_loads} {
+        set master $eco_wide_inverter
+      }
+      eco_invert_net $net_name eco_engine${engine}_$name$bit $master
+    }
   }
 
   # Level complement
