@@ -5,13 +5,15 @@ Rowan-DM floorplan, clocks and power
 Rowan-DM is laid out in three levels. dm_cluster and dm_hub are hardened as
 partitions, and the top, rowan_dm, places the four clusters and the hub as hard
 blocks in one row along its north edge, with its own logic in a strip along the
-south edge. Every size below is derived in the floorplan scripts of the flow
-(flow/LEVEL/floorplan.tcl) from the synthesized netlist. The RTL is frozen at
-commit 4d5b124, so the netlist and the outlines no longer change, and the
-sign-off limits hold each level's die area as a goal. The netlist figures
-come from the synthesis of the frozen RTL in runs R24 to R26, and the layout
-figures from the spare base at 900 MHz (runs R62 to R83, own checks C12),
-unless a section names another run or grade.
+south edge. Every size below was derived in the floorplan scripts of the flow
+(flow/LEVEL/floorplan.tcl) from the netlist of the RTL frozen at commit
+4d5b124, and the sign-off limits hold each level's die area as a goal. The
+outlines stay as derived. The cluster's core is given in its setup at that
+size, since the repair of its payload buffer in release 1.2 added cells, and
+the hub's netlist is unchanged. The derivation's figures come from runs R24 to
+R26, the routed figures from the layouts of release 1.2 (runs R106 to R121),
+and the other layout figures from the spare base at 900 MHz (runs R62 to R83,
+own checks C12), unless a section names another run or grade.
 
 1 Partition outlines
 ====================
@@ -45,6 +47,10 @@ Utilization reached                 54.05%              52.16%
 Die (um)                            86.184 x 95.310     90.882 x 90.990
 Die area (um2)                      8,214.2             8,269.4
 ==================================  ==================  ==================
+
+On the frozen core, the cluster netlist of release 1.2 (commit 64adfa2) has
+30,127 cells, 2,111 of them flops, and 3,869.4 um2 of cells after the swap,
+which start at 54.16% (R106). The hub's figures are unchanged.
 
 Taps stand every 50 um along a row, shifted by 25 um from one row to the next,
 with an end cap at both ends of every row, which keeps every cell within the
@@ -227,24 +233,25 @@ column, to 0.1 um on either side, before routing. Without this the hub's
 register files left 211 router markers, all at their pins. The top has no
 memory of its own.
 
-The following table gives the routed levels of the spare base, from the
-flow's final reports (6_final.summary.rpt) and, for wire and vias, the
-detailed router's log (5_route.log). Timing is on extracted wires, setup at SS
-and hold at SS and FF.
+The following table gives the routed levels of release 1.2, from the flow's
+final reports (6_final.summary.rpt) of runs R106 to R108 and, for wire and
+vias, the detailed router's log (5_route.log). Timing is on extracted wires,
+setup at SS and hold at SS and FF. The cluster's worst path is now the cfg
+input to its capture registers, and the engine loop follows.
 
 ===========================  ===========  ===========  ===========
 Quantity                     dm_cluster   dm_hub       rowan_dm
 ===========================  ===========  ===========  ===========
-Cells (no fill)              33,770       21,506       13,095
-Cell area (um2)              4,280.6      3,441.0      1,608.4
-Utilization                  59.4%        58.5%        54.4%
-Setup slack, SS (ps)         27.2         118.5        123.8
-Engine loop slack, SS (ps)   28.8         .            .
-Hold slack, SS (ps)          29.7         31.8         37.2
-Hold slack, FF (ps)          10.5         12.3         14.1
-Hold slack, shift (ps)       10.5         12.3         7.5
-Signal wire (um)             135,085      95,580       171,453
-Vias                         306,378      196,770      127,223
+Cells (no fill)              32,848       21,506       11,017
+Cell area (um2)              4,164.2      3,441.0      1,417.2
+Utilization                  57.9%        58.5%        54.2%
+Setup slack, SS (ps)         10.3         118.5        191.4
+Engine loop slack, SS (ps)   33.5         .            .
+Hold slack, SS (ps)          33.9         31.8         35.0
+Hold slack, FF (ps)          11.8         12.3         12.3
+Hold slack, shift (ps)       11.8         12.3         7.8
+Signal wire (um)             130,925      95,580       166,851
+Vias                         300,047      196,770      124,478
 Router markers               0            0            0
 SLVT share                   0%           0%           0%
 ===========================  ===========  ===========  ===========
@@ -609,30 +616,30 @@ hub syn_*                495 ps       495 ps       bank's 445 ps and 50 ps of wi
 11.2 Routed levels
 ------------------
 
-The following table gives the grade's routed levels of the spare base, from
-the flow's final reports (6_final.summary.rpt). Timing is on extracted wires,
-setup at SS and hold at SS and FF. The sign-off figures are in the spare
-base's runs (R62 to R83).
+The following table gives the grade's routed levels of release 1.2, from the
+flow's final reports (6_final.summary.rpt) of runs R114 to R116. Timing is on
+extracted wires, setup at SS and hold at SS and FF. The sign-off figures are
+in those runs.
 
 ===========================  ===========  ===========  ===========
 Quantity                     dm_cluster   dm_hub       rowan_dm
 ===========================  ===========  ===========  ===========
-Cells (no fill)              34,057       21,523       12,972
-Cell area (um2)              4,283.5      3,434.4      1,593.4
-Utilization                  59.4%        58.4%        54.4%
-Setup slack, SS (ps)         22.0         67.0         71.2
-Engine loop slack, SS (ps)   22.9         .            .
-Hold slack, SS (ps)          31.1         27.1         36.2
-Hold slack, FF (ps)          11.5         10.1         14.6
-Hold slack, shift (ps)       11.5         10.1         14.1
+Cells (no fill)              34,259       21,523       13,162
+Cell area (um2)              4,312.8      3,434.4      1,612.7
+Utilization                  59.8%        58.4%        54.5%
+Setup slack, SS (ps)         19.9         67.0         43.8
+Engine loop slack, SS (ps)   19.9         .            .
+Hold slack, SS (ps)          24.2         27.1         28.2
+Hold slack, FF (ps)          8.8          10.1         11.8
+Hold slack, shift (ps)       8.8          10.1         11.8
 Router markers               0            0            0
-SLVT share                   15.9%        0%           0%
+SLVT share                   14.0%        0%           0%
 ===========================  ===========  ===========  ===========
 
-The repair at placement raises the cluster's utilization to 58.1%, against
-56.5% at 900 MHz (3_place.summary.rpt), and both grades end at 59.4%. Its SLVT
-cells stand in the engines' cones, 1,236 to 1,470 an engine by the last report
-of the Vt swap (5_global.vt_swap.rpt).
+The repair at placement raises the cluster's utilization to 58.2%, against
+56.6% at 900 MHz (3_place.summary.rpt), and the grades end at 59.8% and
+57.9%. Its SLVT cells stand in the engines' cones, 1,153 to 1,245 an engine by
+the last report of the Vt swap (5_global.vt_swap.rpt).
 
 11.3 Grid
 ---------

@@ -142,17 +142,17 @@ scan_in, scan_out (shift)       5 ns        clk or reg_clk (chain 55)
 
 The spine must balance the block's clk pin against the FEC encoder and the
 synthesis bank with the insertion delay from the pin to the registers. The
-table gives it over all 14,871 clk registers, 178 spare flops among them, and
+table gives it over all 14,895 clk registers, 178 spare flops among them, and
 the 84 reg_clk registers of the bank, from the flat clock tree check of the
-layouts of release 1.2 (C16) on extracted parasitics. Revision B adds no register and
+layouts of release 1.2 (C17) on extracted parasitics. Revision B adds no register and
 leaves the tree as it is.
 
 ======  ===========================  ==========  ==========================
 Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
 ======  ===========================  ==========  ==========================
-SS      339.9 to 384.2 ps            44.4 ps     100.3 ps
-TT      263.3 to 291.5 ps            28.2 ps     74.3 ps
-FF      220.1 to 243.3 ps            23.1 ps     59.5 ps
+SS      341.8 to 380.4 ps            38.6 ps     94.6 ps
+TT      265.0 to 290.2 ps            25.2 ps     69.7 ps
+FF      221.6 to 241.9 ps            20.3 ps     55.5 ps
 ======  ===========================  ==========  ==========================
 
 rst_n and reg_rst_n are asynchronous. Each needs a clean edge at the pin and
@@ -165,7 +165,7 @@ has been released. clk and reg_clk are unrelated, and the block holds every
 crossing between them internally.
 
 The models under their constraints files were compared with the flat bank
-(``make compare-models``, run M11 on the layouts of release 1.2). Each
+(``make compare-models``, run M12 on the layouts of release 1.2). Each
 port's worst setup and hold slack is taken in both modes of all four
 products, at SS, TT and FF in functional mode and at SS and FF in shift
 mode, once on the model in a netlist that holds only the bank, and once on
@@ -176,35 +176,36 @@ capacitance and meets the driving cell at the pin instead of along the
 routed net, and each moved bound is rounded to 0.1 ps.
 
 Every port of every product is within the 3 ps bound, the largest
-difference being 2.7 ps (reg_rdata[8], setup, SS). On the spare base before
+difference being 2.3 ps (reg_rdata[7], setup, SS). On the spare base before
 release 1.2 (M8), scan_in[40] differed by 3.2 ps, since its first buffer
 stood 86 um from the pin and the model holds that net as one capacitance at
 the driving cell. Each input's first buffer now stands at its pin (Rowan-DM
-floorplan, section 6.2), and scan_in differs by 2.4 ps at most.
+floorplan, section 6.2), and scan_in differs by 2.0 ps at most.
 
 The following table gives the worst slack of each port group on the model
-and flat for the base, in ps (M11). Revision B is within 1.0 ps of it in
-every group figure but two at TT, where fec_ready and syn_* setup are
-16.2 ps higher. A1 and B1 give the figures of A and B. The last column is
+and flat for the base, in ps (M12). Revision B differs from it by up to
+17.8 ps (scan_out setup in shift mode at SS) and 11.1 ps (fec_ready and
+syn_* hold at SS), since its cluster's ECO moves the partition's port
+timing. A1 and B1 give the figures of A and B. The last column is
 the largest difference of any port of the group in any product, mode or
 corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
-fec_data, fec_valid      func   299.5 / 299.1      98.2 / 98.7        432.9 / 432.8      35.9 / 36.0        -0.6
-fec_ready                func   176.3 / 177.0      114.5 / 114.4      361.3 / 361.6      67.3 / 67.5        -0.8
-syn_*                    func   120.6 / 121.2      134.7 / 134.5      356.7 / 356.7      75.9 / 76.3        -1.4
-reg_* inputs             func   4748.9 / 4746.9    42.3 / 44.7        4848.4 / 4846.5    13.1 / 15.5        -2.4
-reg_* outputs            func   4630.4 / 4632.8    188.3 / 186.5      4791.6 / 4794.1    97.3 / 95.3        -2.7
-rst_n, reg_rst_n         func   991.7 / 991.9      none               1046.0 / 1046.2    none               -0.2
-scan_in                  shift  4581.6 / 4581.2    42.5 / 44.9        4757.7 / 4757.7    15.4 / 17.7        -2.4
-scan_out                 shift  4564.6 / 4565.8    93.6 / 93.8        4761.9 / 4762.5    31.3 / 31.4        -2.6
+fec_data, fec_valid      func   270.4 / 270.2      118.2 / 118.5      419.8 / 419.9      47.7 / 47.6        -0.4
+fec_ready                func   286.3 / 287.0      131.4 / 131.5      420.2 / 420.4      59.7 / 60.0        -0.7
+syn_*                    func   262.4 / 262.8      130.8 / 131.0      430.0 / 430.1      60.0 / 60.5        -1.1
+reg_* inputs             func   4761.1 / 4759.7    39.8 / 41.7        4856.9 / 4855.3    13.5 / 15.5        -2.0
+reg_* outputs            func   4652.8 / 4655.0    179.0 / 177.5      4806.3 / 4808.5    91.8 / 90.2        -2.3
+rst_n, reg_rst_n         func   1023.4 / 1024.1    none               1063.8 / 1064.5    none               -0.7
+scan_in                  shift  4655.1 / 4654.9    15.9 / 16.1        4792.9 / 4792.9    11.3 / 11.4        -2.0
+scan_out                 shift  4628.0 / 4629.5    98.4 / 98.6        4775.2 / 4775.7    35.3 / 35.5        -2.2
 =======================  =====  =================  =================  =================  =================  =======
 
 Each cell gives the model's slack, then the flat one. In functional mode
 scan_in and scan_out have only their bounds, and their setup slack at SS is
-800.2 ps and 721.4 ps on the model against 799.9 ps and 722.5 ps flat. The
+857.1 ps and 788.8 ps on the model against 856.9 ps and 789.8 ps flat. The
 other groups have the same slack in shift mode as in functional mode, apart
 from the setup slack of the clk ports, whose period is then 10 ns.
 
@@ -312,14 +313,14 @@ applies to its revisions in the same way.
 ----------------
 
 The following table gives what differs from the 900 MHz grade. The SLVT
-shares are those of the spare base's final reports.
+shares are those of the final reports of release 1.2 (R106, R114).
 
 ==============================  =======================  =======================
 Item                            900 MHz                  1 GHz
 ==============================  =======================  =======================
 clk period at SS                1,111 ps                 1,000 ps
 Port budgets                    section 3                the same, in absolute time
-SLVT share, cluster             0%                       15.9%
+SLVT share, cluster             0%                       14.0%
 SLVT share, hub and top         0%                       0%
 M8 and M9 strap pitch           21.6 um                  10.8 um
 M9 straps, each net             23                       45, first centres as in
@@ -335,16 +336,16 @@ meets these.
 8.2 Clock insertion
 -------------------
 
-The table gives the insertion delay from the clk pin over all 14,871 clk
+The table gives the insertion delay from the clk pin over all 14,895 clk
 registers and the 84 reg_clk registers, from the flat clock tree check of the
-spare base (C13) on extracted parasitics.
+layouts of release 1.2 (C18) on extracted parasitics.
 
 ======  ===========================  ==========  ==========================
 Corner  clk insertion, min to max    clk skew    reg_clk insertion, mean
 ======  ===========================  ==========  ==========================
-SS      355.0 to 374.3 ps            19.3 ps     111.5 ps
-TT      271.6 to 284.8 ps            13.2 ps     84.3 ps
-FF      221.6 to 237.9 ps            16.3 ps     68.8 ps
+SS      356.8 to 398.0 ps            41.3 ps     98.2 ps
+TT      275.3 to 306.0 ps            30.7 ps     72.4 ps
+FF      229.3 to 252.5 ps            23.1 ps     57.7 ps
 ======  ===========================  ==========  ==========================
 
 8.3 Memory paths
@@ -379,27 +380,26 @@ the cells do.
 The port budgets are those of section 3, and the models and their
 constraints are made and used in the same way. The table gives the worst
 slack of each port group on the model and flat for the base at 1 GHz, in ps,
-from run M9 on the spare base, in which every port is within 3 ps. Revision
-B's group figures differ from the base by up to 2.4 ps (scan_out setup in
-shift mode at FF), and the last column is the largest difference between
+from run M13 on the layouts of release 1.2, in which every port is within
+3 ps. Revision B's group figures differ from the base by up to 5.6 ps
+(scan_out setup in shift mode at FF), and the last column is the largest difference between
 model and flat in either revision, mode or corner.
 
 =======================  =====  =================  =================  =================  =================  =======
 Ports                    Mode   SS setup           SS hold            FF setup           FF hold            Largest
 =======================  =====  =================  =================  =================  =================  =======
-fec_data, fec_valid      func   193.9 / 193.7      91.2 / 91.5        325.5 / 325.5      33.6 / 33.7        -0.4
-fec_ready                func   117.9 / 118.5      125.7 / 125.8      286.0 / 286.3      75.3 / 75.6        -0.7
-syn_*                    func   70.3 / 70.7        137.5 / 137.7      283.5 / 283.5      72.7 / 72.9        -1.6
-reg_* inputs             func   4789.3 / 4789.9    41.9 / 42.2        4867.2 / 4868.1    15.4 / 15.7        -1.1
-reg_* outputs            func   4634.1 / 4634.6    187.6 / 187.5      4793.7 / 4794.0    96.6 / 96.4        -0.7
-rst_n, reg_rst_n         func   896.4 / 896.6      none               943.8 / 943.9      none               -0.3
-scan_in                  shift  4634.3 / 4634.6    25.0 / 24.0        4786.2 / 4786.6    15.0 / 13.8        -2.7
-scan_out                 shift  4544.6 / 4545.7    86.5 / 86.7        4760.0 / 4760.4    31.3 / 31.4        -1.8
+fec_data, fec_valid      func   174.3 / 174.1      107.8 / 108.2      313.6 / 313.6      42.5 / 42.6        -0.5
+fec_ready                func   156.3 / 156.9      120.8 / 120.9      297.5 / 297.8      60.4 / 60.7        -0.7
+syn_*                    func   52.5 / 52.9        140.3 / 140.5      263.8 / 263.9      71.3 / 71.4        -1.3
+reg_* inputs             func   4747.0 / 4745.3    38.6 / 40.7        4848.4 / 4846.6    13.3 / 15.4        -2.2
+reg_* outputs            func   4638.5 / 4640.7    190.9 / 189.2      4793.1 / 4795.4    99.4 / 97.6        -2.4
+rst_n, reg_rst_n         func   898.8 / 898.8      none               945.0 / 944.9      none               -0.1
+scan_in                  shift  4580.0 / 4579.8    41.5 / 41.7        4756.6 / 4756.6    16.5 / 18.6        -2.1
+scan_out                 shift  4551.8 / 4552.8    104.3 / 104.5      4747.3 / 4747.0    38.8 / 39.0        -2.3
 =======================  =====  =================  =================  =================  =================  =======
 
-The syn_* outputs keep 70.7 ps of their 445 ps budget at SS. Their worst path
-(syn_data[11]) leaves the top's reset-gate register, which blocks the outputs
-while the clk domain is in reset.
+The syn_* outputs keep 52.9 ps of their 445 ps budget at SS, the least at
+syn_data[115] (M13).
 
 8.5 Power and drop
 ------------------
