@@ -127,6 +127,29 @@ R100   rowan_dm    record, B        ee9de68   +111.3    0        +14.0     .    
 R101   dm_hub      sign-off, A1     ee9de68   +69.5     0        +7.7      .         0       7,881      r96_top_records
 R102   rowan_dm    record, A1       ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
 R103   rowan_dm    record, B1       ee9de68   +111.3    0        +14.0     .         0       78,617     r96_top_records
+R104   dm_cluster  record           abe94bb   +33.5     0        +13.6     .         0       7,895      r104_read_word
+R105   dm_hub      record           abe94bb   +134.7    0        +7.5      .         0       7,881      r104_read_word
+R106   dm_cluster  record           64adfa2   +7.3      0        +10.9     .         0       7,827      r104_read_word
+R107   dm_hub      record           64adfa2   +134.7    0        +7.5      .         0       7,881      r104_read_word
+R108   rowan_dm    record, no DRC   64adfa2   +201.6    0        +11.3     .         .       78,617     r104_read_word
+R109   dm_cluster  record, B        64adfa2   +5.2      0        +10.9     .         0       7,827      r104_read_word
+R110   rowan_dm    rec., B, no DRC  64adfa2   +201.6    0        +11.3     .         .       78,617     r104_read_word
+R111   dm_hub      record, A1       64adfa2   +69.5     0        +7.7      .         0       7,881      r104_read_word
+R112   rowan_dm    rec. A1, no DRC  64adfa2   +201.6    0        +11.3     .         .       78,617     r104_read_word
+R113   rowan_dm    rec. B1, no DRC  64adfa2   +201.6    0        +11.3     .         .       78,617     r104_read_word
+R114   dm_cluster  1 GHz, record    64adfa2   +25.9     0        +8.8      .         0       7,827      r104_read_word
+R115   dm_hub      1 GHz, record    64adfa2   +81.9     0        +11.1     .         0       7,881      r104_read_word
+R116   rowan_dm    1 GHz, no DRC    64adfa2   +52.0     0        +12.0     .         .       78,617     r104_read_word
+R117   dm_cluster  1 GHz, rec., B   64adfa2   -0.4      -0.4     +8.9      .         0       7,827      r104_read_word
+R118   dm_cluster  1 GHz, rec., B   06f8fcf   +24.4     0        +9.0      .         0       7,827      r104_read_word
+R119   rowan_dm    1 GHz B, no DRC  06f8fcf   +52.0     0        +12.0     .         .       78,617     r104_read_word
+R120   dm_hub      1 GHz, rec., A1  06f8fcf   +17.6     0        +11.1     .         0       7,881      r104_read_word
+R121   rowan_dm    1 GHz A1 no DRC  06f8fcf   +52.0     0        +12.0     .         .       78,617     r104_read_word
+R122   rowan_dm    1 GHz B1 no DRC  06f8fcf   +52.0     0        +12.0     .         .       78,617     r104_read_word
+R123   dm_cluster  record, B        06f8fcf   +7.2      0        +10.9     .         0       7,827      r104_read_word
+R124   rowan_dm    rec., B, no DRC  06f8fcf   +201.6    0        +11.3     .         .       78,617     r104_read_word
+R125   rowan_dm    rec. B1, no DRC  06f8fcf   +201.6    0        +11.3     .         .       78,617     r104_read_word
+D4     tops        eight, drc       06f8fcf   .         .        .         .         0       78,617     r104_read_word
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -137,7 +160,13 @@ and R79 the hub view's minimum period at 1 GHz, which the metal ECO of
 commit 9ad1129 (T15) closed in R80 to R82. R94 failed only its record
 (section 2 of record r84_release_1_2), and R98, R100, R102 and R103 wrote
 the four 900 MHz tops' figures again, at the normal bars (record
-r96_top_records).
+r96_top_records). R104 and R105 ran on the first repair of the payload
+buffer, whose cluster failed its die area goal (8,284 um2 against 8,215), and
+were not recorded. R106 to R125 lay out both grades on the repaired RTL and
+write every configuration's figures again, the tops without DRC, which D4
+ran on all eight tops on its own (record r104_read_word). R117 missed setup by 0.4 ps in the revision-B cluster at
+1 GHz, which the ECO's wider inverters of 06f8fcf closed in R118, and R118
+to R125 repeat the runs that depend on revision B.
 
 2 Testbench runs
 ================
@@ -164,6 +193,12 @@ B8     7e66649   rowan_dm_1ghz           12 pass     99.8%, 99.7%   30 of 30    
 B9     ab0a35f   A1 and B1 benches, the  12, 12, 9   .              .           .
                  rounding runs           and 4 pass
 R68    ab0a35f   dm_hub_round            9 pass      100%, 100%     28 of 30    19 of 20
+B10    ec09641   rowan_dm, stricter      0 of 12     .              .           .
+                 memory models
+B11    f3bacc4   rowan_dm and revision   11 of 12    .              .           .
+                 B, LAST raised, old
+                 sequencer
+B12    64adfa2   rowan_dm, both repairs  12 pass     99.8%, 99.7%   30 of 30    19 of 20
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -173,6 +208,14 @@ bench, now an extra bench of the hub, caught none of the hub bench's
 survivors. B6 also ran the hub's gatesim, power and IR checks on the layout
 of R25 with the new workload: 45.7 mW, drop 0.58% on VDD and 0.55% on VSS. The survivors that remain are listed, with the reason
 that no stimulus at the ports can show them, in the bench's README.
+
+B10 and B11 are the new tests on the RTL before the repairs. B10 ran the
+bank bench with the memory models that keep read data for one cycle on the
+old payload buffer, and every run failed on a wrong level. B11 ran the
+registers run with LAST raised from 0 on the old sequencer, which failed at
+frame 1452 with ``syn_subcarrier 1, expected 0 from SCHED[0]`` in both
+revisions and at all four periods. B12 gives the bank's figures of R108
+(record r104_read_word).
 
 3 Own checks
 ============
@@ -313,3 +356,14 @@ hold +10.4 ps at FF, insertion 384.2 ps and skew 44.4 ps at SS, chains of
 within 3 ps of flat timing (M11), the largest difference being 2.7 ps at
 reg_rdata[8], which closes the scan_in[40] miss of M8. The layers below M1
 of the A1 hub, A1 top and B1 top were identical to their bases (V6).
+
+C17 to C19, M12, M13, V7 and V8 ran on the layouts of R106 to R125 (record
+r104_read_word). The own checks passed at both grades: flat setup +31.4 ps
+and hold +11.8 ps at FF at 900 MHz (C17) and +19.9 ps and +8.8 ps at 1 GHz
+(C18), insertion 380.4 and 398.0 ps and skew 38.6 and 41.3 ps at SS, chains
+of 78 to 307 flops, and 0% and 14.04% SLVT in the final clusters. C19 timed
+the resets from their pins to the flops after the capture flops, at most
+253.2 ps to the clk flops. Every port of the four products' models lay within
+3 ps of flat timing, at most 2.3 ps at 900 MHz (M12) and 2.4 ps at 1 GHz
+(M13), and the layers below M1 of the A1 hub, A1 top and B1 top were
+identical to their bases (V7, V8).
