@@ -246,25 +246,27 @@ its input inverted when n is odd. Chain i runs from scan_in[i] to scan_out[i].
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 each partition, fed where the top's M7 straps land on its M6 straps, and 2% at
 the top, fed on the M9 straps. The table gives the power in the sustained
-workload at TT (0.7 V) and the worst drop of each level in release 1.1.1,
-from runs R33 to R35 and R37 of release 1.0, whose layouts release 1.1.1
-kept. The current is the same on VDD and VSS.
+workload at TT (0.7 V) and the worst drop of each level in release 1.2,
+from runs R134 to R141 of its release pass. The current is the same on VDD
+and VSS.
 
 =================  ============  =============  =============  =============
 Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
 =================  ============  =============  =============  =============
-dm_cluster         22.6          32.3           0.85%          0.59%
-dm_hub             45.7          65.3           0.58%          0.55%
-rowan_dm, base     139.3         198.9          1.88%          1.54%
-rowan_dm, rev. B   139.4         199.2          1.88%          1.54%
+dm_cluster         22.8          32.5           0.85%          0.59%
+dm_hub             45.8          65.4           0.58%          0.56%
+rowan_dm, A        139.7         199.6          1.88%          1.54%
+rowan_dm, B        139.9         199.8          1.88%          1.54%
+rowan_dm, A1       139.7         199.6          1.88%          1.54%
+rowan_dm, B1       139.9         199.9          1.88%          1.54%
 =================  ============  =============  =============  =============
 
-The bank's figure holds the four clusters and the hub (136.3 mW) and the top's
-own logic (3.0 mW). The cluster's figure is that of the bank's workload, and
-the hub's that of its own bench's full-rate workload. The IR runs load each 64x21 and 64x28 memory with
-2.55 mW and each 128x64 memory with 8.47 mW, its own Liberty power plus the
-1.2 mW or 3.5 mW of the requirements, so the drops bound those at the
-requirements' figures (Rowan-DM floorplan, clocks and power, section 7).
+The bank's figure for A holds the four clusters and the hub (136.8 mW) and
+the top's own logic (2.9 mW). The cluster's figure is that of the bank's
+workload, and the hub's that of its own bench's full-rate workload. The IR
+runs load each 64x21 and 64x28 memory with 2.55 mW and each 128x64 memory
+with 8.47 mW, its own Liberty power plus the 1.2 mW or 3.5 mW of the
+requirements, so the drops bound those at the requirements' figures (Rowan-DM floorplan, clocks and power, section 7).
 
 6 Revisions
 ===========
@@ -355,23 +357,24 @@ The memories' views are typical only, so the slack of every path launched or
 captured at a memory is an estimate. The constraints derate the memory cells
 by 1.10 late and 0.90 early. The table gives the worst setup and hold slack at
 SS into and out of each kind of memory, over all its instances, from ``make
-memory-paths`` on the grade's final layouts in release 1.1.1.
+memory-paths`` on the grade's final layouts in the release pass of
+release 1.2.
 
 ====================  =====================  ===========  ===========
 Memory                Use                    Setup ps     Hold ps
 ====================  =====================  ===========  ===========
-fakeram7_64x21, in    payload buffer         372.0        85.7
-fakeram7_64x21, out   payload buffer         233.3        181.6
-fakeram7_64x28, in    composition table      678.4        75.6
-fakeram7_64x28, out   composition table      621.4        187.6
-fakeregfile_128x64,   corner turn            373.6        78.8
+fakeram7_64x21, in    payload buffer         372.9        81.7
+fakeram7_64x21, out   payload buffer         307.8        176.7
+fakeram7_64x28, in    composition table      680.1        79.2
+fakeram7_64x28, out   composition table      628.2        192.9
+fakeregfile_128x64,   corner turn            451.4        74.4
 in
-fakeregfile_128x64,   corner turn            536.3        201.2
+fakeregfile_128x64,   corner turn            550.5        203.6
 out
 ====================  =====================  ===========  ===========
 
-The least setup margin, 233.3 ps on the payload buffer's read data, is more
-than twice the 87 ps that a memory would lose if it slowed from TT to SS as
+The least setup margin, 307.8 ps on the payload buffer's read data, is more
+than three times the 87 ps that a memory would lose if it slowed from TT to SS as
 the cells do.
 
 8.4 Timing at the boundary
@@ -405,22 +408,24 @@ syn_data[115] (M13).
 ------------------
 
 The table gives the power in the sustained workload at TT (0.7 V) and the
-worst drop of each level at 1 GHz in release 1.1.1, from runs R42 to R46, in
-the form of section 5. The IR runs load each 64x21 and 64x28 memory with its
-own Liberty power plus 1.34 mW, and each 128x64 memory with its own plus
-3.89 mW, the requirements' memory power scaled to 1 GHz.
+worst drop of each level at 1 GHz in release 1.2, from runs R126 to R133 of
+its release pass, in the form of section 5. The IR runs load each 64x21 and
+64x28 memory with its own Liberty power plus 1.34 mW, and each 128x64 memory
+with its own plus 3.89 mW, the requirements' memory power scaled to 1 GHz.
 
 =================  ============  =============  =============  =============
 Level              Power (mW)    Current (mA)   Drop, VDD      Drop, VSS
 =================  ============  =============  =============  =============
-dm_cluster         25.1          35.8           0.94%          0.65%
-dm_hub             50.8          72.5           0.65%          0.61%
-rowan_dm, base     154.3         220.5          1.37%          1.00%
-rowan_dm, rev. B   154.5         220.7          1.37%          1.00%
+dm_cluster         25.2          36.0           0.94%          0.65%
+dm_hub             50.7          72.4           0.65%          0.61%
+rowan_dm, A        155.0         221.4          1.36%          1.00%
+rowan_dm, B        155.1         221.6          1.36%          1.00%
+rowan_dm, A1       155.0         221.4          1.36%          1.00%
+rowan_dm, B1       155.1         221.6          1.36%          1.00%
 =================  ============  =============  =============  =============
 
-The bank's figure holds the four clusters and the hub (151.0 mW) and the
-top's own logic (3.3 mW). The top's worst point lies on the hub, as at
+The bank's figure for A holds the four clusters and the hub (151.5 mW) and
+the top's own logic (3.4 mW). The top's worst point lies on the hub, as at
 900 MHz, and the denser mesh keeps it under the 900 MHz grade's drop.
 
 9 Metal revision 1
