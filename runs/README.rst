@@ -150,6 +150,22 @@ R123   dm_cluster  record, B        06f8fcf   +7.2      0        +10.9     .    
 R124   rowan_dm    rec., B, no DRC  06f8fcf   +201.6    0        +11.3     .         .       78,617     r104_read_word
 R125   rowan_dm    rec. B1, no DRC  06f8fcf   +201.6    0        +11.3     .         .       78,617     r104_read_word
 D4     tops        eight, drc       06f8fcf   .         .        .         .         0       78,617     r104_read_word
+R126   dm_cluster  1 GHz, release   8c02250   +25.9     0        +8.8      .         0       7,827      r126_release_1_2
+R127   dm_hub      1 GHz, release   8c02250   +81.9     0        +11.1     .         0       7,881      r126_release_1_2
+R128   rowan_dm    1 GHz, release   8c02250   +52.0     0        +12.0     .         0       78,617     r126_release_1_2
+R129   dm_cluster  1 GHz, rel., B   8c02250   +24.4     0        +9.0      .         0       7,827      r126_release_1_2
+R130   rowan_dm    1 GHz, rel., B   8c02250   +52.0     0        +12.0     .         0       78,617     r126_release_1_2
+R131   dm_hub      1 GHz, rel., A1  8c02250   +17.6     0        +11.1     .         0       7,881      r126_release_1_2
+R132   rowan_dm    1 GHz, rel., A1  8c02250   +52.0     0        +12.0     .         0       78,617     r126_release_1_2
+R133   rowan_dm    1 GHz, rel., B1  8c02250   +52.0     0        +12.0     .         0       78,617     r126_release_1_2
+R134   dm_cluster  release          8c02250   +7.3      0        +10.9     .         0       7,827      r126_release_1_2
+R135   dm_hub      release          8c02250   +134.7    0        +7.5      .         0       7,881      r126_release_1_2
+R136   rowan_dm    release          8c02250   +201.6    0        +11.3     .         0       78,617     r126_release_1_2
+R137   dm_cluster  release, B       8c02250   +7.2      0        +10.9     .         0       7,827      r126_release_1_2
+R138   rowan_dm    release, B       8c02250   +201.6    0        +11.3     .         0       78,617     r126_release_1_2
+R139   dm_hub      release, A1      8c02250   +69.5     0        +7.7      .         0       7,881      r126_release_1_2
+R140   rowan_dm    release, A1      8c02250   +201.6    0        +11.3     .         0       78,617     r126_release_1_2
+R141   rowan_dm    release, B1      8c02250   +201.6    0        +11.3     .         0       78,617     r126_release_1_2
 =====  ==========  ===============  ========  ========  =======  ========  ========  ======  =========  =====================
 
 DRC is the count of judged markers of the kit's deck (sign-off) or of the
@@ -166,7 +182,9 @@ were not recorded. R106 to R125 lay out both grades on the repaired RTL and
 write every configuration's figures again, the tops without DRC, which D4
 ran on all eight tops on its own (record r104_read_word). R117 missed setup by 0.4 ps in the revision-B cluster at
 1 GHz, which the ECO's wider inverters of 06f8fcf closed in R118, and R118
-to R125 repeat the runs that depend on revision B.
+to R125 repeat the runs that depend on revision B. R126 to R141 are the
+release 1.2 pass, from an empty build at commit 8c02250 with every check
+and at the release bars (record r126_release_1_2).
 
 2 Testbench runs
 ================
@@ -199,6 +217,8 @@ B11    f3bacc4   rowan_dm and revision   11 of 12    .              .           
                  B, LAST raised, old
                  sequencer
 B12    64adfa2   rowan_dm, both repairs  12 pass     99.8%, 99.7%   30 of 30    19 of 20
+B13    8c02250   every bench at four     128 pass    .              .           .
+                 periods, release 1.2
 =====  ========  ======================  ==========  =============  ==========  ===========
 
 Coverage gives lines, then branches. The bar is 26 of 30 overall and 14 of
@@ -215,7 +235,8 @@ old payload buffer, and every run failed on a wrong level. B11 ran the
 registers run with LAST raised from 0 on the old sequencer, which failed at
 frame 1452 with ``syn_subcarrier 1, expected 0 from SCHED[0]`` in both
 revisions and at all four periods. B12 gives the bank's figures of R108
-(record r104_read_word).
+(record r104_read_word). B13 is ``make bench-periods`` in the release 1.2 pass
+(record r126_release_1_2), with the registers run's LAST raises.
 
 3 Own checks
 ============
@@ -367,3 +388,12 @@ the resets from their pins to the flops after the capture flops, at most
 3 ps of flat timing, at most 2.3 ps at 900 MHz (M12) and 2.4 ps at 1 GHz
 (M13), and the layers below M1 of the A1 hub, A1 top and B1 top were
 identical to their bases (V7, V8).
+
+C20, C21, M14, M15, V9 and V10 ran inside the release 1.2 pass of commit
+8c02250 (record r126_release_1_2), which built both grades from empty. The
+own checks passed at 1 GHz (C20) and 900 MHz (C21), with the flat timing,
+clock tree, targets and scan reports byte for byte those of C18 and C17.
+Every port of the four products' models lay within 3 ps of flat timing, at
+most 2.4 ps at 1 GHz (M14) and 2.3 ps at 900 MHz (M15), and the layers
+below M1 of the A1 hub, A1 top and B1 top were identical to their bases
+(V9, V10).
