@@ -162,5 +162,6 @@ grade. No earlier release holds these layouts, so nothing was compared.
 - The bench raises LAST only from 0, while the input is held and
   FRAMES_ISSUED has stopped. A raise while frames flow, or from a LAST
   above 0, is not tested.
-- CI ran on the final commit of the release, not inside this pass (Rowan-DM
-  release 1.2, section 3).
+- CI is not part of the pass. It passed 13 of 13 steps on a fresh clone of
+  the release note's commit 581868b (tag v1.2), with an empty HOME, in
+  7 min 51 s.
