@@ -266,7 +266,8 @@ the top's own logic (2.9 mW). The cluster's figure is that of the bank's
 workload, and the hub's that of its own bench's full-rate workload. The IR
 runs load each 64x21 and 64x28 memory with 2.55 mW and each 128x64 memory
 with 8.47 mW, its own Liberty power plus the 1.2 mW or 3.5 mW of the
-requirements, so the drops bound those at the requirements' figures (Rowan-DM floorplan, clocks and power, section 7).
+requirements, so the drops bound those at the requirements' figures
+(Rowan-DM floorplan, clocks and power, section 7).
 
 6 Revisions
 ===========
@@ -374,8 +375,8 @@ out
 ====================  =====================  ===========  ===========
 
 The least setup margin, 307.8 ps on the payload buffer's read data, is more
-than three times the 87 ps that a memory would lose if it slowed from TT to SS as
-the cells do.
+than three times the 87 ps that a memory would lose if it slowed from TT to
+SS as the cells do.
 
 8.4 Timing at the boundary
 --------------------------

@@ -2,14 +2,15 @@
 R126 to R141 Release 1.2
 ===========================
 
-``make release THREADS=8 STAGE_THREADS=8 SIGNOFF_THREADS=14`` ran on a
-fresh clone of commit 8c02250 with an empty build folder. That commit holds
-the repairs of the schedule position, the payload buffer's read word and the
+``make release THREADS=8 STAGE_THREADS=8 SIGNOFF_THREADS=14`` ran on a fresh
+clone of commit 8c02250 with an empty build folder. That commit holds the
+repairs of the schedule position, the payload buffer's read word and the
 SLVT check, the frozen cluster core and the revision-B ECO with INVx4, as
 laid out and recorded in R106 to R125. The pass took 2 h 33 min 38 s and
-passed every step. This record gives its steps, the sixteen sign-off runs (R126 to R141), the own checks
-(C20, C21), the mask comparisons (V9, V10), the model comparisons (M14,
-M15), the bench at four periods (B13) and the release sums.
+passed every step. This record gives its steps, the sixteen sign-off runs
+(R126 to R141), the own checks (C20, C21), the mask comparisons (V9, V10),
+the model comparisons (M14, M15), the bench at four periods (B13) and the
+release sums.
 
 1 Steps
 =======
